@@ -92,3 +92,9 @@ max = 30
 [[goal]]
 figure = "bench_cascade_latency_cycles"
 max = 4
+
+# outline fixed at RTL freeze: die 190.080 x 136.080 um
+[[goal]]
+figure = "die_area_um2"
+min = 25866.0
+max = 25866.2
