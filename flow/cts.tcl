@@ -103,38 +103,6 @@ proc group_mean {members} {
     return [expr {$sum / [llength $members]}]
 }
 
-# Memory clocks on the register tree
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the net
-# that feeds the leaf buffer of the nearest ungated register, so it is clocked
-# at the same depth as its registers.
-foreach sram $srams {
-    set pin_box [[$sram findITerm $sram_clock_pin] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set nearest ""
-    foreach inst [$block getInsts] {
-        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest ne "" && $distance >= [lindex $nearest 1]} continue
-        lassign [clock_source [$inst findITerm CLK]] port gate leaf
-        if {$port eq "clk" && $gate eq ""} { set nearest [list $inst $distance $leaf] }
-    }
-    lassign $nearest register distance leaf
-    set feed [[$leaf findITerm A] getNet]
-    set name [string map {. _ \\ "" [ "" ] ""} [$sram getName]]
-    set buffer [odb::dbInst_create $block [$leaf getMaster] ${name}_clock_buffer]
-    set net [odb::dbNet_create $block ${name}_clock]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    [$sram findITerm $sram_clock_pin] connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "%s: clocked beside %s, %.1f um away, from %s" [$sram getName] [$register getName] \
-        [expr {$distance / double([$block getDbUnitsPerMicron])}] [$feed getName]]
-}
-
 # Clock pins moved behind a chain of delay buffers
 proc delay_clock_pins {iterms count location} {
     global clock_delay_buffer
@@ -181,6 +149,94 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     estimate_parasitics -placement
 }
 
+# Memory clocks on the register tree
+# Each SRAM gets a clock buffer of its own, beside a sink of a tree net, that
+# drives its clock pin. The SRAM asks for 50 ps of hold, against about 30 ps of
+# clock to Q from the flops that feed it at FF, so its buffer is moved up the
+# tree a level at a time until the SRAM is clocked 20 ps ahead of the earliest
+# of those flops at SS. A 40 ps lead took four levels, and the long branches
+# from the trunks made those flops 25 ps later. Paths into the SRAMs have over
+# 400 ps of setup to spare, and their read paths gain what the lead takes.
+set sram_clock_lead 20
+set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+
+proc nearest_sink {net x y} {
+    set nearest ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list [$iterm getInst] $distance] }
+    }
+    return [lindex $nearest 0]
+}
+
+set sram_taps {}
+foreach sram $srams {
+    set pin_box [[$sram findITerm $sram_clock_pin] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set registers [feeding_registers $sram]
+    if {![llength $registers]} { error "no register feeds [$sram getName]" }
+
+    # Start from the leaf of the nearest ungated register among those that feed it
+    set nearest ""
+    foreach inst $registers {
+        lassign [clock_source [$inst findITerm CLK]] port gate leaf
+        if {$port ne "clk" || $gate ne ""} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $inst $distance $leaf] }
+    }
+    if {$nearest eq ""} { error "no ungated clk register feeds [$sram getName]" }
+    set feed [[lindex $nearest 2] findITerm A]
+    set feed [$feed getNet]
+
+    set name [string map {. _ \\ "" [ "" ] ""} [$sram getName]]
+    set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    [$sram findITerm $sram_clock_pin] connect $net
+    $buffer setLocation {*}[[nearest_sink $feed $pin_x $pin_y] getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set sram_taps $sram [list $buffer $registers $pin_x $pin_y]
+}
+
+for {set pass 0} {$pass <= 6} {incr pass} {
+    estimate_parasitics -placement
+    set moved 0
+    dict for {sram tap} $sram_taps {
+        lassign $tap buffer registers pin_x pin_y
+        set arrival [get_property [get_pins [$sram getName]/$sram_clock_pin] arrival_max_rise]
+        set earliest [earliest_clock_arrival $registers arrival_max_rise]
+        set feed [[$buffer findITerm A] getNet]
+        puts [format "memory clock pass %d, %s: %.1f ps, earliest feeding flop %.1f ps, from %s" \
+            $pass [$sram getName] $arrival $earliest [$feed getName]]
+        if {$arrival <= $earliest - $sram_clock_lead} continue
+
+        # One level up the tree
+        set driver ""
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [llength [$feed getBTerms]]} {
+            error "[$sram getName] reached the clock root [$feed getName] without its lead"
+        }
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set upper [[$driver findITerm $input] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $upper
+        $buffer setLocation {*}[[nearest_sink $upper $pin_x $pin_y] getLocation]
+        incr moved
+    }
+    if {!$moved} break
+    if {$pass == 6} { error "memory clocks did not reach their lead" }
+}
+detailed_placement
+
 # axil_clk to the insertion delay of clk
 # The crossings between the two clocks are timed as synchronous, so the whole
 # axil_clk tree is delayed at its root by a chain of buffers beside the pin.
@@ -189,12 +245,12 @@ set pin_location [list [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - 1000
 # Half the buffers that the step predicts go in at a time, and the step is
 # measured again from what they gave.
 set step $clock_delay_step
-set lag [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}]
+set lag [expr {[mean_clock_arrival clk] - [mean_clock_arrival axil_clk]}]
 while {[set count [expr {int($lag / $step + 0.5)}]] > 0} {
     set count [expr {($count + 1) / 2}]
     delay_clock_pins [[[$block findBTerm axil_clk] getNet] getITerms] $count $pin_location
     estimate_parasitics -placement
-    set remaining [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}]
+    set remaining [expr {[mean_clock_arrival clk] - [mean_clock_arrival axil_clk]}]
     puts [format "axil_clk: %.1f ps behind clk, %d buffers at the root, %.1f ps left" $lag $count $remaining]
     set step [expr {max(1.0, ($lag - $remaining) / $count)}]
     set lag $remaining

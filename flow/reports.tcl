@@ -7,6 +7,74 @@ proc worst_slack {group delay {scene ""}} {
     return [format "%.1f" [get_property [lindex $paths 0] slack]]
 }
 
+# Registers that drive an SRAM's inputs, found back through the logic in front of them
+proc feeding_registers {sram} {
+    global sram_clock_pin
+    set frontier {}
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq $sram_clock_pin} continue
+        if {[$iterm getNet] ne "NULL"} { lappend frontier [$iterm getNet] }
+    }
+    set seen {}
+    set registers {}
+    for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+                    dict set registers [$inst getName] $inst
+                    continue
+                }
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [dict values $registers]
+}
+
+proc earliest_clock_arrival {registers property} {
+    set arrivals {}
+    foreach inst $registers { lappend arrivals [get_property [get_pins [$inst getName]/CLK] $property] }
+    return [tcl::mathfunc::min {*}$arrivals]
+}
+
+# Mean late clock arrival at SS over the registers of a clock
+proc mean_clock_arrival {clock} {
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
+        if {[get_property [$pin instance] is_memory] || [string match ICG* [get_property [$pin instance] ref_name]]} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Each SRAM's clock against the earliest flop that feeds it, late at SS and
+# early at FF, and the hold buffers in the design
+proc sram_clock_report {channel} {
+    global sram_master sram_clock_pin
+    set hold_buffers 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^hold\d+$} [$inst getName]]} { incr hold_buffers }
+    }
+    puts $channel "hold_buffers: $hold_buffers"
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_master} continue
+        set registers [feeding_registers $inst]
+        set pin [get_pins [$inst getName]/$sram_clock_pin]
+        puts $channel [format "sram_clock %s: %d feeding flops, SS late %.1f ps against %.1f, FF early %.1f ps against %.1f" \
+            [$inst getName] [llength $registers] \
+            [get_property $pin arrival_max_rise] [earliest_clock_arrival $registers arrival_max_rise] \
+            [get_property $pin arrival_min_rise] [earliest_clock_arrival $registers arrival_min_rise]]
+    }
+}
+
 proc stage_reports {stage} {
     global flow_build
     set block [ord::get_db_block]
@@ -51,6 +119,9 @@ proc stage_reports {stage} {
         puts $report "func_setup_slack_${clock}_ps: [worst_slack $clock max]"
     }
     puts $report [format "func_setup_tns_ps: %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    sram_clock_report $report
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     close $report
 
     report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
