@@ -10,39 +10,25 @@ source flow/reports.tcl
 set block [ord::get_db_block]
 
 # Extracted timing at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_build/eco_start.spef
+# The route stage's SPEF is read rather than extracted here, since extraction
+# rewrites every wire of the session's database and the detailed router then
+# took all of them for unrouted.
 foreach corner {slow fast} {
-    read_spef -corner $corner $flow_build/eco_start.spef
+    read_spef -corner $corner $flow_build/route.spef
 }
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_violations [sta::max_slew_violation_count]
 puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew violations" \
     $setup_worst $hold_worst $slew_violations]
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+    > $flow_build/reports/eco_start.hold_paths.rpt
 
-# With nothing to mend, the routed database goes on unchanged. It is copied,
-# since a database written after extract_parasitics has lost the router's
-# patches (8 M2 patches were missing from the GDS of run 08).
-if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_violations == 0} {
-    puts "eco: no violation, the routed database is final as it is"
-    file copy -force $flow_build/route.odb $flow_build/final.odb
-    file mtime $flow_build/final.odb [clock seconds]
-    file copy -force $flow_build/route.def $flow_build/final.def
-    file mtime $flow_build/final.def [clock seconds]
-    exit
-}
-
-# The edits below are held back while eco_edits is 0. In their last run the
-# incremental detailed route rerouted every net, with about a million markers
-# in its first pass, so the routed database goes on unmended and its misses
-# stand in signoff/pending.
-set eco_edits 0
-if {!$eco_edits} {
-    puts "eco: edits held back, the routed database is final with the misses above"
-    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
-        > $flow_build/reports/eco_unmended.hold_paths.rpt
+# With nothing to mend, the routed database goes on as it is. Hold is held to
+# 5 ps at FF, since flat timing at a top read hold inside a block a few ps worse.
+set eco_hold_target 5
+if {$setup_worst >= 0 && $hold_worst >= $eco_hold_target && $slew_violations == 0} {
+    puts "eco: no violation, the routed database is final as it is; 0 nets routed again"
     file copy -force $flow_build/route.odb $flow_build/final.odb
     file mtime $flow_build/final.odb [clock seconds]
     file copy -force $flow_build/route.def $flow_build/final.def
@@ -70,7 +56,7 @@ remove_fillers
 global_route -start_incremental
 
 # Long SRAM write data nets reached 0.37 ns of slew at SS once extracted, over
-# the 0.32 ns limit, so the ECO repairs slew with a margin first.
+# the 0.32 ns limit, so slew is repaired with a margin first.
 repair_design -slew_margin $eco_slew_margin
 if {$setup_worst < 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -98,33 +84,57 @@ foreach inst [$block getInsts] {
         dict set changed_cells $name 1
     }
 }
-set rerouted 0
+set unrouted {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set changed [expr {![dict exists $before_nets [$net getName]] || [dict get $before_nets [$net getName]] ne [net_pins $net]}]
     foreach iterm [$net getITerms] {
         if {[dict exists $changed_cells [[$iterm getInst] getName]]} { set changed 1 }
     }
-    if {$changed && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+    if {$changed} {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend unrouted [$net getName]
     }
 }
-puts "eco: [dict size $changed_cells] cells new, resized or moved; $rerouted nets to route again"
+puts "eco: [dict size $changed_cells] cells new, resized or moved; [llength $unrouted] nets to route"
 global_route -end_incremental -congestion_report_file $flow_build/reports/eco_congestion.rpt
 
-detailed_route \
-    -output_drc $flow_build/reports/eco_drc.rpt \
-    -droute_end_iter $route_iterations \
-    -verbose 1
+# Detailed route of the unrouted nets
+# The router can stop on a pin of an untouched net that lost its access point
+# beside a new cell (DRT-1231). That net loses its wires too, and the route
+# starts again.
+for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+        tee -variable route_output [list detailed_route \
+            -output_drc $flow_build/reports/eco_drc.rpt \
+            -droute_end_iter $route_iterations \
+            -verbose 1]
+    } message]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 3} {
+        error "eco: detailed route failed on attempt $attempt: $message"
+    }
+    foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} { error "eco: no pin $pin in the design" }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend unrouted [$net getName]
+        puts "eco: $pin has no access point, net [$net getName] is routed again"
+    }
+}
 check_antennas
 
 filler_placement $filler_cells
 check_placement -verbose
 global_connect
 
+set markers [drc_markers $flow_build/reports/eco_drc.rpt]
+puts "eco: $markers DRC markers left by the router, [llength [lsort -unique $unrouted]] nets routed"
+if {$markers} { error "eco: the router left $markers markers" }
+
 write_db $flow_build/final.odb
 write_def $flow_build/final.def
-puts "eco: [drc_markers $flow_build/reports/eco_drc.rpt] DRC markers left by the router"
 
 extracted_reports eco

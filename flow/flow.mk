@@ -91,10 +91,11 @@ route: $(FLOW_BUILD)/route.odb
 
 # The ECO writes final.odb and final.def; with nothing to mend they hold the routed design.
 $(FLOW_STAMPS)/eco: FORCE
-	$(call content_stamp,flow/eco.tcl flow/reports.tcl scripts/check_m7_tracks.py $(STAGE_COMMON))
+	$(call content_stamp,flow/eco.tcl flow/reports.tcl scripts/check_m7_tracks.py scripts/route_changes.py $(STAGE_COMMON))
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_STAMPS)/eco
 	$(OPENROAD_RUN) -log $(FLOW_LOGS)/eco.log flow/eco.tcl
+	python3 scripts/route_changes.py $(FLOW_BUILD)/route.def $(FLOW_BUILD)/final.def | tee $(FLOW_BUILD)/reports/eco.route_changes.rpt
 	$(M7_CHECK) $@ | tee $(FLOW_BUILD)/reports/final.m7.rpt
 
 eco: $(FLOW_BUILD)/final.odb
