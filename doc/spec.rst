@@ -516,16 +516,31 @@ end completes that access with SLVERR.
 Floorplan
 ---------
 
-Data flows west to east. The sample pins and the loop units (NCO, derotator,
-correlator, detector, loop filter) sit at the west centre, so the loop stays short. The
+Data flows west to east, but only the SRAMs and the pins are placed by hand. The
 alignment buffers stand in pairs at the north-west (antennas 0 to 3) and south-west
-(antennas 4 to 7) corners, pins facing east. Lanes 0 to 3 lie east of them in the north
-half and lanes 4 to 7 in the south half. The weight banks stand on the north and south
-edges east of the lanes, pins facing west. The reduction tree is on the centre line
-east of the lanes, and the cascade adder sits between it and the east edge. The cascade
-input crosses along the centre line. The AXI4-Lite front end and registers sit on the
-north edge. Each SRAM keeps a channel in front of its pins, room for about five hold
-buffers an input.
+(antennas 4 to 7) corners, pins facing east. The weight banks stand on the north and
+south edges at 56% of the die width, pins facing west. Each SRAM keeps a channel in
+front of its pins, room for about five hold buffers an input. Every other cell is
+placed by the timing-driven global placer without regions.
+
+As placed, the sample input register and the derotator sit at the west centre between
+the alignment buffers, and the correlator and the angle detector lie just east of them.
+The NCO bank and the loop filter end up in the north-east, about 180 um from the
+derotator. Only the phase bus and the antenna index tie the NCO to the front end, and
+the placer stretches the thinnest link of the loop. This costs no cycles, because the
+loop latency is set by its registers, and every loop path keeps more than 100 ps of
+setup slack at global route. The lanes, the lag delay and the reduction tree fill the
+centre and the east half, the cascade adder sits near the east edge, and the AXI4-Lite
+front end and the registers sit on the north edge.
+
+We do not hold the loop units at the west centre, although that was the first plan.
+They take 44% of the cell area, so a fence for them spans most of the die width. In
+such a fence the NCO bank still settled 117 um from the derotator, while the lanes lost
+the centre, the wire grew by 6 to 8% and placement lost 56 ps of setup slack. The
+global placer treats every region as a hard fence whatever its type, and a smaller
+fence for the NCO side alone stops with GPL-0301. The run record on placement guides
+gives the figures. If the NCO path ever limits the clock, a register on the phase bus
+is the cheaper fix, since the loop update path uses 28 of its 30 cycles.
 
 The first outline came from an estimate of 6,800 um2 of cells (7,600 scan flops at
 0.36 um2, the lag delay included, and 45,000 gates at 0.09 um2) and 4,213 um2 of SRAM.
