@@ -124,7 +124,8 @@ The flow stays without placement regions. As placed, every loop path has
 more than 100 ps of slack at global route, and the loop latency in cycles
 does not depend on the distance. The specification's floorplan section now
 describes the block as placed. Should the NCO path ever bind, a register on
-the phase bus (the loop budget has 7 spare cycles) is cheaper than a fence.
+the phase bus is cheaper than a fence, since the loop update path uses 28 of its 30
+cycles.
 
 Not run
 -------
