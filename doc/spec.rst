@@ -528,8 +528,8 @@ the alignment buffers, and the correlator and the angle detector lie just east o
 The NCO bank and the loop filter end up in the north-east, about 180 um from the
 derotator. Only the phase bus and the antenna index tie the NCO to the front end, and
 the placer stretches the thinnest link of the loop. This costs no cycles, because the
-loop latency is set by its registers, and every loop path keeps more than 100 ps of
-setup slack at global route. The lanes, the lag delay and the reduction tree fill the
+loop latency is set by its registers, and the paths between the loop units keep more
+than 90 ps of setup slack at global route. The lanes, the lag delay and the reduction tree fill the
 centre and the east half, the cascade adder sits near the east edge, and the AXI4-Lite
 front end and the registers sit on the north edge.
 

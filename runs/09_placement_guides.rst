@@ -120,8 +120,9 @@ until that is resolved. The channels cannot be given up for it.
 Decision
 --------
 
-The flow stays without placement regions. As placed, every loop path has
-more than 100 ps of slack at global route, and the loop latency in cycles
+The flow stays without placement regions. As placed, the paths between the
+loop units have more than 90 ps of slack at global route (derotator to
+correlator +95.3 ps, not in the table above), and the loop latency in cycles
 does not depend on the distance. The specification's floorplan section now
 describes the block as placed. Should the NCO path ever bind, a register on
 the phase bus is cheaper than a fence, since the loop update path uses 28 of its 30
