@@ -96,6 +96,9 @@ registers of the two units, at SS with global-route parasitics.
    * - Loop filter to NCO bank, slack at global route (ps)
      - +268.0
      - +244.5
+   * - Derotator to correlator, slack at global route (ps)
+     - +95.3
+     - +122.6
 
 The fence made the wire longer by 6 to 8% and cost 56 ps of setup slack at
 placement. The NCO link got shorter but lost 73 ps of slack at global route,
@@ -121,8 +124,7 @@ Decision
 --------
 
 The flow stays without placement regions. As placed, the paths between the
-loop units have more than 90 ps of slack at global route (derotator to
-correlator +95.3 ps, not in the table above), and the loop latency in cycles
+loop units have more than 90 ps of slack at global route, and the loop latency in cycles
 does not depend on the distance. The specification's floorplan section now
 describes the block as placed. Should the NCO path ever bind, a register on
 the phase bus is cheaper than a fence, since the loop update path uses 28 of its 30
