@@ -53,8 +53,10 @@ own-checks: check-m7 check-vt $(BUILD)/views/valleybrook.v
 	$(MAKE) scan-sim SCAN_DB=$(BUILD)/flow/final.odb
 	$(MAKE) xprop SYNTH_NETLIST=$(BUILD)/views/valleybrook.v
 
+# SIGNOFF_FLAGS takes --record for a run whose figures go to runs/signoff.csv, and --release.
+SIGNOFF_FLAGS ?=
 signoff: final views own-checks
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/*

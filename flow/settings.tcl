@@ -88,9 +88,9 @@ set clock_delay_step 14.0
 set setup_margin 0
 set hold_margin 5
 set hold_buffer_percent 30
-# The first sign-off run read hold at FF 11 ps worse than global route had,
-# on SRAM write data. The ECO times from extracted parasitics.
-set eco_hold_margin 5
+# The ECO repairs on extracted parasitics, but its new and rerouted nets came
+# out up to 5 ps below its estimate (run 10), against a 5 ps goal at FF.
+set eco_hold_margin 10
 set eco_slew_margin 10
 
 # Routing
