@@ -243,8 +243,11 @@ module derotator (
         end
     end
 
-    logic  partial_clk;
-    word_t partial [2][4];
+    // Registered arrays are packed from here on. Synthesis turns an unpacked array
+    // that is written in one piece into one wide row named [0], and its registers
+    // then lose the names of their words.
+    logic             partial_clk;
+    word_t [1:0][3:0] partial;
 
     clock_gate u_gate_partial (
         .clk     (clk),
@@ -282,11 +285,11 @@ module derotator (
         end
     end
 
-    logic        reduce_clk;
-    logic [17:0] reduce_sum [2];
-    logic [17:0] reduce_carry [2];
-    logic        reduce_low_carry [2];
-    logic        reduce_sticky [2];
+    logic             reduce_clk;
+    logic [1:0][17:0] reduce_sum;
+    logic [1:0][17:0] reduce_carry;
+    logic [1:0]       reduce_low_carry;
+    logic [1:0]       reduce_sticky;
 
     clock_gate u_gate_reduce (
         .clk     (clk),
@@ -306,9 +309,9 @@ module derotator (
     end
 
     // Carry-propagate add of bits 31:14
-    logic        sum_clk;
-    logic [17:0] sum_high [2];
-    logic        sum_sticky [2];
+    logic             sum_clk;
+    logic [1:0][17:0] sum_high;
+    logic [1:0]       sum_sticky;
 
     clock_gate u_gate_sum (
         .clk     (clk),
@@ -326,8 +329,8 @@ module derotator (
     end
 
     // Round half to even at bit 15
-    logic        round_clk;
-    logic [16:0] rounded [2];
+    logic             round_clk;
+    logic [1:0][16:0] rounded;
 
     clock_gate u_gate_round (
         .clk     (clk),

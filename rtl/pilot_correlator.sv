@@ -212,10 +212,10 @@ module pilot_correlator #(
     end
 
     // Wait for the derotated sample
-    logic       flag_take [DEROTATOR_DELAY];
-    logic       flag_first [DEROTATOR_DELAY];
-    logic       flag_close [DEROTATOR_DELAY];
-    logic [1:0] flag_pilot [DEROTATOR_DELAY];
+    logic [DEROTATOR_DELAY-1:0]      flag_take;
+    logic [DEROTATOR_DELAY-1:0]      flag_first;
+    logic [DEROTATOR_DELAY-1:0]      flag_close;
+    logic [DEROTATOR_DELAY-1:0][1:0] flag_pilot;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -245,10 +245,10 @@ module pilot_correlator #(
 
     // The gains only matter for a closing sample, so their delay line moves only
     // while a close is on its way.
-    logic       gain_clk;
-    logic       gain_moving;
-    logic [3:0] flag_kp_shift [DEROTATOR_DELAY];
-    logic [3:0] flag_ki_shift [DEROTATOR_DELAY];
+    logic                            gain_clk;
+    logic                            gain_moving;
+    logic [DEROTATOR_DELAY-1:0][3:0] flag_kp_shift;
+    logic [DEROTATOR_DELAY-1:0][3:0] flag_ki_shift;
 
     always_comb begin
         gain_moving = loop_close;
