@@ -619,7 +619,7 @@ The RTL is frozen as of commit 5979dfb. A later RTL change needs a reason from a
 a review or a failing test. The freeze came after one more change, which split the two worst paths of the loop
 front end (the NCO's pending step and the sine table lookup) at the cost of 183 flops.
 The RTL has changed after the freeze for one reason only, the sign-off check of the netlist
-against the RTL, which could not pair registers that synthesis renames.
+against the RTL, which could not pair registers that synthesis renames or turns into constants.
 The synthesis of the frozen RTL gives 57,215 cells, 7,862 flops and 11,750 um2
 (7,537 of cells and 4,213 of SRAM). The outline follows from that area. As read into
 OpenROAD the design has 11,836 um2 of cells and SRAMs. At 46% this asks for a core of

@@ -125,35 +125,70 @@ module angle_detector (
     assign y[0] = y_0;
     assign z[0] = z_0;
 
+    // Settled angle bits
+    // z + A and z - A differ by 2A, so they agree up to the lowest set bit of A. After
+    // micro-rotation s - 1, the angle bits up to the lowest set bit of any angle so
+    // far are the same for every direction. We keep them as constants rather than
+    // registers, as synthesis does, so that the RTL and the netlist hold the same
+    // registers.
+    function automatic int settled_width(input int stage);
+        int width;
+        width = 15;
+        for (int i = 0; i < stage; i++) begin
+            for (int b = 15; b >= 0; b--) begin
+                if (ROTATIONS[16*i+b] && b < width) begin
+                    width = b + 1;
+                end
+            end
+        end
+        return width;
+    endfunction
+
+    function automatic logic [15:0] settled_value(input int stage);
+        logic [15:0] sum;
+        sum = '0;
+        for (int i = 0; i < stage; i++) begin
+            sum = sum + ROTATIONS[16*i +: 16];
+        end
+        return sum;
+    endfunction
+
     // Micro-rotations 0 to 11
     // Stage s performs micro-rotation s - 1 on the result of stage s - 1.
     for (genvar s = 1; s < STAGES - 1; s++) begin : gen_rotation
         localparam int SHIFT = s - 1;
         localparam logic [15:0] ANGLE = ROTATIONS[16*SHIFT +: 16];
+        localparam int SETTLED = settled_width(s);
+        localparam logic [15:0] SETTLED_VALUE = settled_value(s);
 
-        logic        up;
-        word_t       x_shifted;
-        word_t       y_shifted;
-        logic        zero_q;
-        word_t       x_q;
-        word_t       y_q;
-        logic [15:0] z_q;
+        logic              up;
+        word_t             x_shifted;
+        word_t             y_shifted;
+        // The settled bits of z_next are not registered.
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [15:0]       z_next;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic              zero_q;
+        word_t             x_q;
+        word_t             y_q;
+        logic [15:SETTLED] z_q;
 
         assign up = !y[s-1][27];
         assign x_shifted = word_t'($signed(x[s-1]) >>> SHIFT);
         assign y_shifted = word_t'($signed(y[s-1]) >>> SHIFT);
+        assign z_next = choose_angle(up, z[s-1] + ANGLE, z[s-1] - ANGLE);
 
         always_ff @(posedge stage_clk[s]) begin
             zero_q <= zero[s-1];
             x_q <= choose_word(up, x[s-1] + y_shifted, x[s-1] - y_shifted);
             y_q <= choose_word(up, y[s-1] - x_shifted, y[s-1] + x_shifted);
-            z_q <= choose_angle(up, z[s-1] + ANGLE, z[s-1] - ANGLE);
+            z_q <= z_next[15:SETTLED];
         end
 
         assign zero[s] = zero_q;
         assign x[s] = x_q;
         assign y[s] = y_q;
-        assign z[s] = z_q;
+        assign z[s] = {z_q, SETTLED_VALUE[SETTLED-1:0]};
     end
 
     // Micro-rotations 12 and 13
