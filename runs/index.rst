@@ -82,3 +82,19 @@ only. Area is the standard-cell area without taps and memories.
      - 0
      - 0 (router), 0 (sign-off DRC)
      - 9,146
+   * - :doc:`09_placement_guides`
+     - global placement, trial global route (placement guides, not kept)
+     - +62.7 (trial global route, baseline)
+     - 0
+     - n/a
+     - n/a
+     - not run
+     - n/a
+   * - :doc:`10_eco_route`
+     - ECO on the routed database of run 08
+     - +34.8 (extracted, flow)
+     - 0
+     - -0.1 (extracted, flow, FF)
+     - 0
+     - 0 (router)
+     - n/a
