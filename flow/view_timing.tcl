@@ -27,8 +27,9 @@ close $source
 if {$dropped != 1} {
     error "expected one set_driving_cell on the clock ports in constraints/func.sdc, found $dropped"
 }
+# Each corner's session writes its own copy, since make may run the two at once.
 file mkdir $views_build
-set view_sdc $views_build/func_clock_undriven.sdc
+set view_sdc $flow_build/view_func_$view_corner.sdc
 set channel [open $view_sdc w]
 puts $channel [join $kept \n]
 close $channel
