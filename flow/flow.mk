@@ -22,7 +22,7 @@ define content_stamp
 endef
 
 .PHONY: synth floorplan pdn taps scan global_place place cts route eco final views picture check-abstract-bad
-.PHONY: check-floorplan check-floorplan-bad early
+.PHONY: check-floorplan check-floorplan-bad early check-views check-views-bad
 
 # Synthesis
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -161,6 +161,28 @@ check-abstract-bad: $(VIEWS_BUILD)/valleybrook.lef
 	! $(M7_CHECK) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(FLOW_BUILD)/abstract_unsplit.lef \
 		$(FLOW_BUILD)/abstract_placed.def
 	@echo "check_m7_tracks failed on the unsplit abstract, as it must"
+
+# Hand-off checks, from build/views alone
+# The views must agree with each other (names, pins, outline, supply straps, reserved
+# M7 tracks).
+VIEW_CHECK = $(KLAYOUT_PYTHON) scripts/check_views.py --views $(VIEWS_BUILD) \
+	--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --settings flow/settings.tcl
+VIEW_FAULTS := outline pin_shapes pin_names supply_pins pins_clear m7_tracks
+VIEW_CHECKS_BUILD := build/checks/views
+
+check-views:
+	$(VIEW_CHECK)
+
+# Every planted fault must be reported by name; a crash is no catch.
+check-views-bad:
+	@mkdir -p $(VIEW_CHECKS_BUILD)
+	python3 tests/cases/lef_faults.py $(VIEWS_BUILD)/valleybrook.lef $(VIEW_CHECKS_BUILD)/faulty.lef
+	! $(VIEW_CHECK) --lef $(VIEW_CHECKS_BUILD)/faulty.lef > $(VIEW_CHECKS_BUILD)/faulty.rpt 2>&1
+	@grep '^FAIL\|failed$$' $(VIEW_CHECKS_BUILD)/faulty.rpt
+	@for item in $(VIEW_FAULTS); do \
+		grep -q "^FAIL $$item:" $(VIEW_CHECKS_BUILD)/faulty.rpt || { echo "fault not caught: $$item"; exit 1; }; \
+	done
+	@echo "check_views failed on every planted fault, as it must"
 
 # Picture of the routed layout for the README, cells coloured by unit
 doc/layout.png: $(FLOW_BUILD)/final.odb scripts/layout_picture.py
