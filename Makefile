@@ -10,7 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: all ci ci-signoff bench mutants coverage early signoff own-checks check-m7 check-vt check-cases clean
+.PHONY: all ci ci-signoff bench mutants coverage early signoff own-checks check-m7 check-vt check-cases handoff-checks clean
 
 all: final
 
@@ -48,10 +48,15 @@ check-m7:
 check-vt:
 	$(OPENROAD_PYTHON) scripts/check_vt_mix.py -- $(BUILD)/flow/final.odb
 
+# The hand-off views against each other, and eight of them in a row with their bad
+# inputs. They read build/views alone, so they need views from a routed database.
+handoff-checks: check-views check-views-bad top-check top-check-bad
+
 # Scan shift and four-state reset simulation on the routed design
 own-checks: check-m7 check-vt $(BUILD)/views/valleybrook.v
 	$(MAKE) scan-sim SCAN_DB=$(BUILD)/flow/final.odb
 	$(MAKE) xprop SYNTH_NETLIST=$(BUILD)/views/valleybrook.v
+	$(MAKE) handoff-checks
 
 signoff: final views own-checks
 	signoff run $(CONFIG) -j $(THREADS)

@@ -22,7 +22,7 @@ define content_stamp
 endef
 
 .PHONY: synth floorplan pdn taps scan global_place place cts route eco final views picture check-abstract-bad
-.PHONY: check-floorplan check-floorplan-bad early check-views check-views-bad
+.PHONY: check-floorplan check-floorplan-bad early check-views check-views-bad top-check top-check-bad
 
 # Synthesis
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -164,7 +164,8 @@ check-abstract-bad: $(VIEWS_BUILD)/valleybrook.lef
 
 # Hand-off checks, from build/views alone
 # The views must agree with each other (names, pins, outline, supply straps, reserved
-# M7 tracks).
+# M7 tracks), and eight slices placed by the integration rule must keep the top's
+# reserved tracks free and meet the cascade timing between neighbours at SS and FF.
 VIEW_CHECK = $(KLAYOUT_PYTHON) scripts/check_views.py --views $(VIEWS_BUILD) \
 	--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --settings flow/settings.tcl
 VIEW_FAULTS := outline pin_shapes pin_names supply_pins pins_clear m7_tracks
@@ -183,6 +184,50 @@ check-views-bad:
 		grep -q "^FAIL $$item:" $(VIEW_CHECKS_BUILD)/faulty.rpt || { echo "fault not caught: $$item"; exit 1; }; \
 	done
 	@echo "check_views failed on every planted fault, as it must"
+
+TOP_BUILD := build/top
+TOP_OPENROAD := $(OPENROAD) -no_init -no_splash -threads 1 -exit
+
+# One session a corner, then the reserved tracks over the whole row. Each step ends
+# in its log, and the targets judge the logs.
+# $(1): run name under build/top, $(2): abstract, $(3): settings for the sessions
+define top_run
+	@mkdir -p $(TOP_BUILD)/$(1)
+	for corner in ss ff; do \
+		TOP_VIEWS=$(VIEWS_BUILD) TOP_LEF=$(2) TOP_BUILD=$(TOP_BUILD)/$(1) TOP_CORNER=$$corner $(3) \
+			$(TOP_OPENROAD) scripts/top_check.tcl > $(TOP_BUILD)/$(1)/$$corner.log 2>&1 || true; \
+	done
+	$(M7_CHECK) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(2) \
+		$(TOP_BUILD)/$(1)/row_ss.def > $(TOP_BUILD)/$(1)/m7.log 2>&1 || true
+	@grep -h '^top_check: slice_[0-9] to\|^top_check: .. worst\|^top_check: [A-Z]' $(TOP_BUILD)/$(1)/ss.log $(TOP_BUILD)/$(1)/ff.log || true
+	@grep -h '^check_m7_tracks:' $(TOP_BUILD)/$(1)/m7.log || true
+endef
+
+top-check:
+	$(call top_run,row,$(VIEWS_BUILD)/valleybrook.lef,)
+	@grep -q '^top_check: PASS$$' $(TOP_BUILD)/row/ss.log
+	@grep -q '^top_check: PASS$$' $(TOP_BUILD)/row/ff.log
+	@grep -q '^check_m7_tracks: PASS$$' $(TOP_BUILD)/row/m7.log
+
+# Three bad rows: slice_3 off the 0.192 um grid, an M7 obstruction on a reserved
+# track of the LEF, and a 600 um gap in the cascade. Each must fail on its own fault.
+top-check-bad:
+	$(call top_run,off_grid,$(VIEWS_BUILD)/valleybrook.lef,TOP_CASE=tests/cases/top_slice_off_grid.tcl)
+	@grep -q '^check_m7_tracks: violation cell obstruction of slice_3 ' $(TOP_BUILD)/off_grid/m7.log
+	@! grep -q '^check_m7_tracks: violation cell obstruction of slice_[0-24-7] ' $(TOP_BUILD)/off_grid/m7.log
+	@grep -q '^top_check: PASS$$' $(TOP_BUILD)/off_grid/ss.log
+	@echo "top-check-bad: the reserved track check failed on slice_3 alone, as it must"
+	python3 tests/cases/lef_faults.py $(VIEWS_BUILD)/valleybrook.lef $(TOP_BUILD)/m7_obstruction.lef --faults m7_tracks
+	$(call top_run,m7_obstruction,$(TOP_BUILD)/m7_obstruction.lef,)
+	@for k in 0 1 2 3 4 5 6 7; do \
+		grep -q "^check_m7_tracks: violation cell obstruction of slice_$$k " $(TOP_BUILD)/m7_obstruction/m7.log \
+			|| { echo "top-check-bad: slice_$$k not caught"; exit 1; }; \
+	done
+	@echo "top-check-bad: the reserved track check failed on every slice, as it must"
+	$(call top_run,wide_gap,$(VIEWS_BUILD)/valleybrook.lef,TOP_CASE=tests/cases/top_wide_gap.tcl)
+	@grep -q '^top_check: slice_3 to slice_4, 56 endpoints, setup -' $(TOP_BUILD)/wide_gap/ss.log
+	@grep -q '^top_check: FAIL$$' $(TOP_BUILD)/wide_gap/ss.log
+	@echo "top-check-bad: the cascade timing failed across the gap, as it must"
 
 # Picture of the routed layout for the README, cells coloured by unit
 doc/layout.png: $(FLOW_BUILD)/final.odb scripts/layout_picture.py
