@@ -72,7 +72,9 @@ the case.
      - medium
      - The die width is a multiple of 1.728 um, and the top places every instance
        unmirrored in x at a multiple of 0.192 um.
-     - the floorplan check, and the reserved-track check on the routed database
+     - the floorplan check, the reserved-track check on the routed database, and
+       ``make top-check``, which places eight slices from the LEF and checks the
+       reserved tracks of every instance against the top's grid
    * - S1
      - ``axil_rst_n`` pulses on slice 1 of a running chain. Its lag register returns
        to 0, so the upstream beams meet the wrong own beams and all eight partials are

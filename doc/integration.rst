@@ -1,72 +1,274 @@
 Integration notes
 =================
 
-These notes are for the owner of the receive chain that places eight ``valleybrook``
-slices. The slice's behaviour is in the specification and its ports and registers in
-the interface specification.
+A receive chain places eight ``valleybrook`` slices in a row, west to east. Each slice
+adds its own eight beams to the partial sums that arrive on ``cas_in_*`` at its west
+edge and passes them on through ``cas_out_*`` at its east edge, so the last slice
+delivers the beams of all 64 antennas. These notes cover what the chain's owner needs
+to place, clock, power and bring up the slices. Behaviour is in the specification and
+the ports and registers in the interface specification.
+
+The block is not signed off yet. Every figure below names the run it comes from, and
+the final sign-off run will replace them.
 
 Views
 -----
 
-The hand-off views come from one sign-off run and are built by ``make views``:
+``make views`` builds the hand-off views from the routed database
+(``build/flow/final.odb``) into ``build/views/``:
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Made by
    * - layout
-     - ``build/views/valleybrook.gds``
+     - ``valleybrook.gds``
+     - KLayout, from the final DEF and the kit's cell layouts (``flow/gds.py``)
    * - abstract
-     - ``build/views/valleybrook.lef``
+     - ``valleybrook.lef``
+     - ``write_abstract_lef``, with the obstructions rebuilt (``flow/views.tcl``)
    * - timing, SS and FF
-     - ``build/views/valleybrook_ss.lib``, ``build/views/valleybrook_ff.lib``
+     - ``valleybrook_ss.lib``, ``valleybrook_ff.lib``
+     - ``write_timing_model`` on extracted parasitics, one OpenROAD session a corner
+       (``flow/view_timing.tcl``)
    * - netlist
-     - ``build/views/valleybrook.v``
+     - ``valleybrook.v``
+     - ``write_verilog``, without taps and fillers
    * - parasitics
-     - ``build/views/valleybrook_ss.spef``, ``build/views/valleybrook_ff.spef``
+     - ``valleybrook_ss.spef``, ``valleybrook_ff.spef``
+     - ``extract_parasitics`` in the same sessions as the timing views
    * - constraints
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``func.sdc``, ``shift.sdc``
+     - copies of ``constraints/``
 
-Each Liberty view is written in an OpenROAD session that loads only its own corner,
-because with several corners loaded the fast view takes the slow clock-to-output
-delays and hides hold misses at the top.
+Each timing view is written in a session that loads only its own corner, because with
+both corners loaded the FF view takes the SS clock-to-output delays and hides hold
+misses at the top. The views are also written from the functional SDC without its
+driving cell on ``clk`` and ``axil_clk``, since ``write_timing_model`` would otherwise
+count that cell (about 25 ps) into every arc.
+
+Note that the kit has a single extraction rule file, so the two SPEF files carry the
+same RC. The fakeram_256x64 has no layout in the kit and stays an empty cell in the
+GDS, so a top's GDS merge must allow it.
+
+The abstract keeps each pin reachable. ``write_abstract_lef`` covers every occupied
+layer with a single die-sized obstruction, pins included. We replace it on each layer
+by the die less every pin shape bloated by one pitch. On M7 the obstruction covers
+only the block's own tracks (see `Placement`_). VDD and VSS are pins on the 18 M9
+straps of each net, which run north to south and stop 0.531 um short of the north and
+south edges, so the top joins them from above.
+
+Checks of the views
+-------------------
+
+Two make targets read ``build/views`` alone, whatever run made it:
+
+- ``make check-views`` holds the views to each other: the outline, the pin names,
+  shapes and layers of the LEF against the GDS, the M9 straps against the VDD and VSS
+  pins, no obstruction over a pin on its own layer, every reserved M7 track clear in
+  the LEF and in the whole GDS hierarchy, and the pin lists of both Liberty views and
+  the netlist against the LEF.
+- ``make top-check`` builds the row as the chain's owner would. It places eight
+  instances of the LEF by the rule below, joins the cascade and the clocks, runs the
+  reserved track check over the whole row, and times every hop between neighbours at
+  SS and at FF, one Liberty view a session, with the top's wire estimate.
+
+``make check-views-bad`` and ``make top-check-bad`` run them on bad inputs (a LEF with
+six planted faults, a slice off the 0.192 um grid, an M7 obstruction on a reserved
+track, a 600 um gap in the cascade), each of which must fail on its own fault.
+``make own-checks`` runs all four.
+
+On the views of run 08 both checks pass. The reserved track check over the row reads
+7,920 M7 obstructions (990 a slice) and finds none within 48 nm of any of the 8,370
+reserved tracks of the row.
 
 Placement
 ---------
 
-Place every instance unmirrored in x (orientation R0 or MX) at an x that is a multiple
-of 0.192 um on the top's M7 grid. The die width is a multiple of 1.728 um, so slices
-placed side by side keep every third M7 track (tracks 0, 3, 6 and so on, counted from
-x = 0.016 um on the top's grid) free for the fronthaul buses. The block draws nothing
-within 48 nm of those tracks, and its LEF has no obstruction on them.
+The die is 190.080 x 136.080 um. Place every slice unmirrored in x (orientation R0 or
+MX) with its origin at an x that is a multiple of 0.192 um on the top's own M7 grid,
+which must have its first track at x = 0.016 um. The die width is 990 times 0.192 um,
+so the rule holds for any number of slices. Every third M7 track of the top, counted
+from that first track, then falls on a reserved track of each slice, and the block
+draws nothing within 48 nm of it. A slice moved by a single placement site (0.054 um)
+puts 990 obstruction stripes on the top's reserved tracks.
 
-The cascade runs west to east: ``cas_out_*`` of slice k (east edge) feeds ``cas_in_*``
-of slice k+1 (west edge). Slice 0 ties ``cas_in_valid`` low. Set ``CASCADE_LAG`` of
-slice k to 4k, while its combiner is disabled, and then enable the combiners.
+The cascade pins do not line up across a boundary. ``cas_out_*`` lie between
+y = 65.4 and 70.7 um on the east edge and ``cas_in_*`` between 63.3 and 71.6 um on the
+west edge, so the slices need a routing channel between them. ``make top-check`` uses
+9.6 um, which puts slice k at x = 9.6 + 199.68 k um.
 
-Clocks and resets
------------------
+Cascade timing
+--------------
+
+Every hop from slice k to slice k+1 is a register-to-register path. ``cas_out_*``
+leave a register at the east edge, and ``cas_in_*`` enter one at the west edge. The
+top check times them with the clock at every slice's ``clk`` pin at the same time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack
+     - Hold slack
+   * - SS
+     - +503.8 ps
+     - +200.0 ps
+   * - FF
+     - +640.4 ps
+     - +97.1 ps
+
+The figures are the same on all seven hops and come from the views of run 08 with the
+row of ``make top-check``. The hold slack at FF is the skew that the top's tree may
+put between the ``clk`` pins of two neighbours.
+
+Clocks
+------
 
 ``clk`` and ``axil_clk`` enter at the north centre. ``axil_clk`` must be clk/2 from the
 same generator, with its rising edge on every other rising edge of ``clk``. The block
-has no synchronizer between them. Balance the top's trees to the block's insertion delay
-on both clocks, as given by the Liberty views.
+has no synchronizer between them and was timed with both edges at the pins at once, so
+the top must deliver both clocks of a slice with the same latency.
 
-``rst_n`` and ``axil_rst_n`` may be asserted at any time and are released through the
-block's own synchronizers. After ``rst_n``, the slice passes the cascade through until
-its first strobe, and its own sum is zero for 258 periods after that strobe.
+The insertion delay inside the slice, from its clock pin to its registers and SRAMs on
+the rising edge, is given by the Liberty views (``min_clock_tree_path`` and
+``max_clock_tree_path``, run 08):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS min
+     - SS max
+     - FF min
+     - FF max
+   * - ``clk``
+     - 222.4 ps
+     - 280.7 ps
+     - 134.0 ps
+     - 169.4 ps
+   * - ``axil_clk``
+     - 259.9 ps
+     - 286.4 ps
+     - 149.2 ps
+     - 163.8 ps
+
+The other arcs of the views already contain this delay, so the top balances its tree
+to the slices' clock pins. Every slice should see ``clk`` at the same time, and the top's
+own registers that talk to a slice are clocked about the slice's insertion delay later
+than its pin, because the port budgets of the block (370 ps on the cascade, for
+example) count from a clock at its port registers. OpenROAD's ``clock_tree_synthesis`` reads
+these values for a macro unless it is given ``-no_insertion_delay``.
+
+Note that OpenSTA, with ideal clocks at the top, takes the slice's max clock tree path
+off the launching slice and the min path off the capturing one. On the cascade this
+reads both setup and hold 58 ps better at SS than the arcs give. The top check
+propagates the clocks over clock nets without parasitics instead.
+
+Bring-up and resets
+-------------------
+
+Every slice of a chain must see the same ``sym_strobe`` (and ``sym_pilot`` and
+``sym_set``) in the same ``clk`` cycle, since slice k runs its beams 4k cycles after
+slice 0 on a common period count. Slice 0's ``cas_in_valid`` must be held low.
+
+A chain is brought up in this order:
+
+1. Run both clocks, and assert ``rst_n`` and ``axil_rst_n`` of every slice.
+2. Release both resets, in any order. No AXI4-Lite access is taken until both domains
+   of a slice have left reset.
+3. With ``COMBINE_EN`` at its default of 0, write ``CASCADE_LAG`` = 4k into slice k,
+   and the skews, window, pilot seed and gains. Write every weight word of the sets
+   that will be used, because the weights are unknown after power-up.
+4. Start the strobes. The first accepted strobe after ``rst_n`` aligns each slice.
+5. Set ``COMBINE_EN`` and ``LOOP_EN``. They take effect at the next accepted strobe. The
+   own sum of a slice is zero for 258 periods after its aligning strobe, while
+   ``STATUS.HOLD`` reads 1.
+
+While the combiner of a slice is disabled its schedule follows ``CASCADE_LAG`` in
+every cycle, so the lag can be written at any time before step 5. A change while the
+combiner runs moves the schedule at the next accepted strobe and disturbs the beams of
+that period.
+
+A reset of one slice leaves the chain intact. After ``rst_n`` alone the slice passes
+the cascade through until its first strobe and then adds zero for 258 periods, with
+its registers and weights kept. ``axil_rst_n`` alone returns the registers to their
+defaults, so the slice passes the cascade through until software writes
+``CASCADE_LAG`` and the rest again and sets ``COMBINE_EN``.
 
 Power
 -----
 
-The supply pins are the M9 straps (VDD and VSS). The static drop inside the block is
-within its share of 2% of 0.63 V at SS with each SRAM at 3 mW, fed from every M9 strap.
-The top's own drop adds to it.
+The supply pins are the M9 straps of VDD and VSS. The static drop may reach 2% of
+0.63 V (12.6 mV) per rail at SS, from the supply to any cell, and the block and the
+top share it. The sign-off command measures the block's part on the whole block grid,
+fed at every M9 strap along its full length, because ``[power]`` in
+``signoff/valleybrook.toml`` names no feed points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block drop (run 08)
+     - Left to the top
+   * - VDD
+     - 6.82 mV (1.08%)
+     - 5.78 mV (0.92%)
+   * - VSS
+     - 6.35 mV (1.01%)
+     - 6.25 mV (0.99%)
+
+The top's share includes the drop along the M9 straps themselves. The block figure
+holds every point of every strap at the supply, so a top that feeds each strap at a
+single point will use a good part of its share on the strap alone.
+
+The power of the slice at SS in the workload run is 60.6 mW (run 08). It includes
+38.7 mW for the six SRAMs, 20.7 mW from their Liberty view and the 3 mW each that the
+specification's limits add to every SRAM.
 
 Scan
 ----
 
-16 chains, ``scan_in[i]`` to ``scan_out[i]``, shift at 10 ns with ``scan_en`` and
-``test_mode`` at 1. Each chain holds flops of one clock domain only and shifts on that
-domain's clock. The chains invert once per flop.
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. They shift at 10 ns with
+``scan_en`` and ``test_mode`` at 1, each on the clock of its own domain. The scan flop
+has only an inverted output, so a chain with an odd number of flops inverts its data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Output
+   * - 0 to 6, 8 to 13
+     - ``clk``
+     - 506
+     - not inverted
+   * - 7, 14
+     - ``clk``
+     - 507
+     - inverted
+   * - 15
+     - ``axil_clk``
+     - 262
+     - not inverted
+
+The lengths come from the trace of the routed netlist of run 08 (``make scan-sim``).
+The 8 flops of the two reset synchronizers are in no chain.
+
+SRAM model
+----------
+
+The fakeram_256x64 has a typical view only, which the flow and sign-off read at both
+corners with twice the usual derate. Figures that rest on it are estimates: every
+timing arc of the views whose path starts or ends at an SRAM (none of the cascade
+arcs does), the SRAM part of the power above, and the drop that this power causes.
+
+Not checked
+-----------
+
+The row of ``make top-check`` is neither routed nor checked for DRC or LVS, and no
+flat timing of the row with the slices' netlists and SPEF was run. Its ports other
+than the clocks and the cascade are left open, so it times nothing but the cascade.

@@ -154,7 +154,7 @@ Ports
      - 16 each
      - own chain's clock
      - south
-     - one bit a chain
+     - one bit a chain, chains 0 to 14 on ``clk`` and chain 15 on ``axil_clk``
 
 AXI4-Lite has no AWPROT, ARPROT or WSTRB. Every write is a whole 32-bit word.
 Address bits 1:0 are ignored.
@@ -303,7 +303,17 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - a weight write and the combiner's reads of the same bank
+   * - a write and a read of one address
+     - The front end serves one access at a time, in the order in which it takes them.
+       Presented together to an idle front end, the write is taken first and the read
+       returns the written value. A read taken before the write (ARVALID up while
+       WVALID is still low, for example) returns the old value. A read taken after a
+       write's response returns the new value, for every target.
+   * - two low-half weight writes before a high-half write
+     - The staging register holds the last low half written, whatever its address,
+       and the next high-half write to any word takes it. After ``axil_rst_n`` the
+       staged low half is 0.
+   * - a weight write to a word of the set in use, and the combiner's reads
      - The write uses one of the two free slots of the period and never delays a beam.
        Every beat uses the whole old word or the whole new word. Beats that leave before
        the write's AW/W handshake use the old word. Beats that leave 16 or more
@@ -319,9 +329,10 @@ Where requests meet
      - The pending update is a register of its own. The NCO applies it to the first
        accepted sample of the antenna that arrives 30 or more cycles after the last
        pilot sample, and the advance of that sample uses the new frequency.
-   * - a skew change
-     - The correlator takes the new skew at the next accepted strobe. The alignment
-       reads take it from that strobe's aligned time on.
+   * - a skew written in mid-symbol
+     - The running symbol keeps its skews. The correlator takes the new skew at the
+       next accepted strobe, and the alignment reads take it from that strobe's
+       aligned time on. A write close to the strobe follows the register row above.
    * - a weight-set change
      - ``sym_set`` is read with each accepted strobe and applies from that strobe's
        aligned time on, at every cascade lag.
@@ -334,6 +345,11 @@ Where requests meet
        applied.
    * - setting ``COMBINE_EN`` or ``LOOP_EN``
      - Takes effect at the next accepted strobe.
+   * - a ``CASCADE_LAG`` write
+     - While the effective ``COMBINE_EN`` is 0 the schedule follows the register within
+       two ``clk`` cycles of BVALID. While it is 1 the schedule moves to the new lag at
+       the next accepted strobe. The beats of that period may leave a beam out, send
+       one twice or carry a sum formed on either lag. Later periods follow the new lag.
    * - ``rst_n`` alone, in traffic
      - The ``clk`` domain restarts: see the specification under Clocks and resets. The
        registers and the weights are kept. The own sum is zero until 258 periods after

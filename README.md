@@ -89,7 +89,10 @@ Other targets:
 | `make coverage` | line and branch coverage of the bench |
 | `make place`, `make cts`, `make route`, `make final` | the flow up to that stage; each stage reruns when its inputs' content changes |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC under `build/views/` |
-| `make own-checks` | reserved M7 tracks and SLVT share on the final database, scan shift through every chain of it, four-state reset simulation of the final netlist |
+| `make own-checks` | reserved M7 tracks and SLVT share on the final database, scan shift through every chain of it, four-state reset simulation of the final netlist, and the hand-off checks |
+| `make check-views` | the views held to each other: outline, pins and layers of LEF and GDS, supply straps, pins clear of obstructions, reserved M7 tracks, Liberty and netlist pins |
+| `make top-check` | eight slices in a row from the views: reserved M7 tracks over the row, cascade setup and hold between neighbours at SS and FF |
+| `make check-views-bad`, `make top-check-bad` | the same checks on planted faults, each of which must fail |
 | `make signoff` | everything from a clean checkout to GDS and the views, the own checks, then the full sign-off run |
 | `make picture` | the layout picture above, from the final database |
 
