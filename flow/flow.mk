@@ -197,10 +197,10 @@ define top_run
 		TOP_VIEWS=$(VIEWS_BUILD) TOP_LEF=$(2) TOP_BUILD=$(TOP_BUILD)/$(1) TOP_CORNER=$$corner $(3) \
 			$(TOP_OPENROAD) scripts/top_check.tcl > $(TOP_BUILD)/$(1)/$$corner.log 2>&1 || true; \
 	done
-	$(M7_CHECK) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(2) \
+	$(M7_CHECK) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(2) --max-report 100000 \
 		$(TOP_BUILD)/$(1)/row_ss.def > $(TOP_BUILD)/$(1)/m7.log 2>&1 || true
 	@grep -h '^top_check: slice_[0-9] to\|^top_check: .. worst\|^top_check: [A-Z]' $(TOP_BUILD)/$(1)/ss.log $(TOP_BUILD)/$(1)/ff.log || true
-	@grep -h '^check_m7_tracks:' $(TOP_BUILD)/$(1)/m7.log || true
+	@grep -h '^check_m7_tracks:' $(TOP_BUILD)/$(1)/m7.log | head -16 || true
 endef
 
 top-check:
