@@ -199,7 +199,6 @@ def main():
     print("check_m7_tracks: design %s, die %.3f x %.3f um" % (block.getName(), checker.um(die.dx()), checker.um(die.dy())))
     print("check_m7_tracks: reserved tracks at x = %.3f + %.3f k um, keep-out %.3f um" %
           (checker.um(checker.offset), checker.um(checker.pitch), checker.um(checker.keepout)))
-    print("check_m7_tracks: %6d reserved tracks cross the die" % ((die.xMax() - checker.offset) // checker.pitch + 1))
     for kind in sorted(checker.counts):
         print("check_m7_tracks: %6d %s shapes on %s" % (checker.counts[kind], kind, LAYER))
     print("check_m7_tracks: %6d reservation blockages" % checker.reservations)
