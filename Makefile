@@ -52,8 +52,9 @@ check-vt:
 # inputs. They read build/views alone, so they need views from a routed database.
 handoff-checks: check-views check-views-bad top-check top-check-bad
 
-# Scan shift and four-state reset simulation on the routed design
+# Floorplan and scan targets, scan shift and four-state reset simulation on the routed design
 own-checks: check-m7 check-vt $(BUILD)/views/valleybrook.v
+	$(MAKE) check-floorplan PLACED_ODB=$(BUILD)/flow/final.odb
 	$(MAKE) scan-sim SCAN_DB=$(BUILD)/flow/final.odb
 	$(MAKE) xprop SYNTH_NETLIST=$(BUILD)/views/valleybrook.v
 	$(MAKE) handoff-checks
