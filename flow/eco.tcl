@@ -96,13 +96,55 @@ foreach net [$block getNets] {
         lappend unrouted [$net getName]
     }
 }
-puts "eco: [dict size $changed_cells] cells new, resized or moved; [llength $unrouted] nets to route"
+# Neighbours of the changed cells lose their wires too. The router stopped on
+# pins beside new cells that had lost their access point (DRT-1231 in run 11),
+# once for each such pin, and every stop cost a whole new route.
+set bin_size [expr {5 * [$block getDbUnitsPerMicron]}]
+set bins {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend bins [expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}] $inst
+}
+proc unroute_near {inst distance} {
+    upvar unrouted unrouted
+    global bins bin_size
+    set reach [expr {round($distance * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    set count 0
+    for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
+        for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
+            if {![dict exists $bins $bx,$by]} continue
+            foreach other [dict get $bins $bx,$by] {
+                if {[[$other getMaster] isBlock]} continue
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+                    odb::dbWire_destroy [$net getWire]
+                    lappend unrouted [$net getName]
+                    incr count
+                }
+            }
+        }
+    }
+    return $count
+}
+set neighbours 0
+dict for {name flag} $changed_cells {
+    incr neighbours [unroute_near [$block findInst $name] 0.5]
+}
+puts "eco: [dict size $changed_cells] cells new, resized or moved; [llength $unrouted] nets to route, $neighbours of them beside those cells"
 global_route -end_incremental -congestion_report_file $flow_build/reports/eco_congestion.rpt
 
 # Detailed route of the unrouted nets
 # The router can stop on a pin of an untouched net that lost its access point
-# beside a new cell (DRT-1231). That net loses its wires too, and the route
-# starts again.
+# beside a new cell (DRT-1231). In run 11 it stopped three times, each time on
+# another pin, about 25 minutes in.
 for {set attempt 1} {1} {incr attempt} {
     set failed [catch {
         tee -variable route_output [list detailed_route \
@@ -112,16 +154,19 @@ for {set attempt 1} {1} {incr attempt} {
     } message]
     if {!$failed} break
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
-    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 3} {
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 2} {
         error "eco: detailed route failed on attempt $attempt: $message"
     }
-    foreach {line pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} { error "eco: no pin $pin in the design" }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        lappend unrouted [$net getName]
-        puts "eco: $pin has no access point, net [$net getName] is routed again"
+    # Each stop costs a whole route, so after one every signal net loses its
+    # wires and keeps its guides.
+    if {$attempt == 1} {
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            lappend unrouted [$net getName]
+        }
+        puts "eco: [lindex $pins 1] has no access point, every signal net is routed again"
+        continue
     }
 }
 check_antennas
