@@ -583,15 +583,20 @@ so that no M6 or M7 pad is taller than the 640 nm that the rules allow. The rail
 one halo short of the SRAMs, which are fed from the M5 straps over their M4 supply
 pins. The first M5 strap stands 2.8 um in from the west edge, because the M4 pads of
 its via stacks would otherwise block the west pins. The static drop must stay
-within 2% of 0.63 V per rail at the SS corner, with each SRAM taken as 3 mW. At the top
-this 2% is the block's share, and the top's own drop comes on top of it.
+within 2% of 0.63 V per rail at the SS corner, with each SRAM taken as 3 mW. The drops
+of the block and the top add, so the top and the block share this 2%. The block's part is
+measured from its M9 pins, and the integration notes give what is left to the top.
 
 Clock tree, scan and threshold mix
 ----------------------------------
 
 The tree is built from the ``clk`` pin at the north centre, with its wires taken at the
-M5 resistance and the SRAM clock pins on the register tree. Clock gates sit next to the
-registers that they gate. Registers at the ports lie within 5% of the period of the mean
+M5 resistance. Clock gates sit next to the registers that they gate. The SRAM clock pins
+are left out of the tree builder, which would give them a tree of their own, and each gets
+a buffer on the register tree afterwards. The SRAM asks for 50 ps of hold and the flops
+that feed it give about 30 ps of clock to Q at FF, so that buffer hangs high enough in the
+tree for the SRAM to be clocked at least 20 ps (at SS) before the earliest of those flops.
+The writes into the SRAMs keep over 350 ps of setup slack, and the reads gain the lead. Registers at the ports lie within 5% of the period of the mean
 arrival. Flops and the clock tree are LVT. SLVT is used only where timing needs it and
 stays at or below 25% of the cells, counted on the final netlist.
 
