@@ -151,12 +151,37 @@ Route and ECO
 
 Extraction read hold up to 10 ps below the global route's estimate, on the
 read data of the AXI4-Lite front end (``u_status_registers.rsp_rdata`` to
-``u_axil_slave.s_axil_rdata``) and in the angle detector, so the ECO stage
-mended it:
+``u_axil_slave.s_axil_rdata``) and in the angle detector, and 46 nets over the
+slew limit, so the ECO stage had work to do:
 
 .. code-block:: text
 
    eco: worst setup slack 27.8 ps, worst hold slack -4.3 ps, 46 slew violations
    eco: 1140 cells new, resized or moved; 2265 nets to route
+
+Its detailed route stopped three times, each time about 25 to 35 minutes in,
+at the start of the router's third pass, on a pin of another net:
+
+.. code-block:: text
+
    [ERROR DRT-1231] Pin u_pilot_correlator.gen_sum\[1\].gen_present.sum_q_q\[13\]$_DFF_P_/D does not have access point
    [ERROR DRT-1231] Pin u_pilot_correlator.gen_sum\[2\].gen_present.sum_q_q\[13\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_nco_bank.snap_freq\[5\]$_DFF_P_/SE does not have access point
+
+The stage took the wires off each such pin's net and started again, and gave
+up after the third stop. The stage was then changed to take the wires off the
+nets of every cell within 0.5 um of a changed cell as well (11,137 more nets),
+and to route every signal net along its kept guide after a first stop. Its
+rerun stopped once more, on a scan enable pin that no changed cell touches:
+
+.. code-block:: text
+
+   eco: 1140 cells new, resized or moved; 13402 nets to route, 11137 of them beside those cells
+   [ERROR DRT-1231] Pin gen_buffer\[0\].u_alignment_buffer.read_q\[7\]$_DFF_P_/SE does not have access point
+   eco: gen_buffer\[0\].u_alignment_buffer.read_q\[7\]$_DFF_P_/SE has no access point, every signal net is routed again
+
+Three of the four pins are scan enable pins. The net of the second,
+``net219``, has the kind of name that OpenROAD's repair gives a net it makes;
+which stage made it was not checked. The incremental route that kept every other wire in run 10 (23
+changed cells) does not hold on an ECO of this size, so this ECO routes the
+whole design again on the placement that it mended.
