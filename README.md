@@ -20,25 +20,27 @@ run 08.
 
 ## Status
 
-The block is **not signed off**. The last full sign-off run (run 08, from
-commit c398a08) ended SIGNOFF OPEN: 26 checks passed, and every item of the two
-that failed (slack and rtl) stands in `signoff/pending` with its figure and cause.
+The block is **not signed off**. The last full sign-off run is run 08 (commit
+c398a08), which ended SIGNOFF OPEN with hold at FF 2.5 ps short on two SRAM
+write data inputs and 382 registers that the check of the netlist against the
+RTL could not pair. The figures in the table below come from that run.
 
-* Hold at FF misses by 2.5 ps on two write data inputs of one SRAM. The ECO that
-  would mend it is held back, because its incremental route rerouted every net.
-* The check of the final netlist against the RTL finds 382 registers that
-  differ or have no partner. 256 of them are register arrays of the derotator
-  that synthesis renames, so the check pairs them with the wrong words. The
-  bench passes on the final netlist, which is proved equal to the synthesized
-  one.
+Since then the RTL writes those registers as synthesis keeps them (the rtl
+check passes on the new synthesized and placed netlists), the SRAMs are clocked
+ahead of the flops that feed them, the hold margins are cut to what extraction
+needs, and the ECO stage mends the routed database. Run 11 rebuilds the block
+from an empty `build/` with all of this (flow at commit 351cda5). It routed with
+no marker, setup +27.8 ps at SS and 5,167 hold buffers (8,587 in run 08). Its
+extracted hold was -4.3 ps at SS and -2.7 ps at FF before the ECO, whose
+incremental route stopped four times on pins without access points and now
+routes every signal net again. That route and the sign-off of run 11 had not
+ended when these figures were written; `runs/11_release.rst` has what ran.
+`signoff/pending` is empty because no sign-off has yet run on this RTL.
 
-The hold miss is listed for both modes, since shift mode times the same paths.
-
-The RTL is frozen as of commit 5979dfb, with the outline that the
-specification derives (die 190.080 x 136.080 um, core 190.080 x 135.000 um).
-The route of run 08 has no router marker, and DRC, LVS, routing, timing at SS,
-the grid and the static drop pass. The hand-off views that `make views` writes
-come from this database, so they do not come from a passing run yet.
+The RTL was frozen as of commit 5979dfb and changed once after (the register
+naming above), with the outline that the specification derives (die 190.080 x
+136.080 um, core 190.080 x 135.000 um). The hand-off views that `make views`
+writes do not come from a passing run yet.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
