@@ -98,3 +98,11 @@ only. Area is the standard-cell area without taps and memories.
      - 0
      - 0 (router)
      - n/a
+   * - :doc:`11_release`
+     - routed from an empty build (new RTL), ECO
+     - +27.8 (extracted, flow, before the ECO)
+     - 0
+     - -4.3 (extracted, flow, SS, before the ECO)
+     - 0
+     - 0 (router)
+     - 8,895 (global route, repaired)
