@@ -1,5 +1,5 @@
-Run 11: the block rebuilt from synthesis and signed off
-=======================================================
+Run 11: the block rebuilt from synthesis, its ECO, and sign-off
+===============================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from an empty ``build/`` on 8 flow
 threads, with the RTL of commit 2d915b7 (registers written as synthesis keeps
@@ -185,3 +185,82 @@ Three of the four pins are scan enable pins. The net of the second,
 which stage made it was not checked. The incremental route that kept every other wire in run 10 (23
 changed cells) does not hold on an ECO of this size, so this ECO routes the
 whole design again on the placement that it mended.
+
+The full route along the kept guides did not converge either. It went from
+16,146 markers to 892 in five passes and stayed there for the other eleven,
+mostly M1 and M2 spacing:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 892.
+   Viol/Layer          M1     M2     M3     V3     M4     V5
+   Metal Spacing      243    416     46      0      0      0
+   eolKeepOut           0     75     20      0      6      0
+   eco: 892 DRC markers left by the router, 63798 nets routed
+   Error: eco.tcl, 180 eco: the router left 892 markers
+
+The route stage's own detailed route of the same placement before the ECO
+ended clean, and run 10's ECO of 23 cells cleared the same kind of M1 and M2
+spacing markers in its fourth pass. Why the markers stay after 1,140 edits
+was not found before the session ended. The ECO therefore wrote no final
+database, and ``make`` stops there.
+
+Sign-off of the routed database
+-------------------------------
+
+The routed database of the route stage (before the ECO) was copied by hand to
+``final.odb`` and ``final.def``, its GDS streamed with the flow's command, and
+the full sign-off run on 14 threads in 8 minutes:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 46 pins over; worst _071860_/A2 0.346 ns (at most 0.32)
+   FAIL  slack        44 of 48 items passed
+           fail hold/func/SS: -0.004258 ns (at least 0), u_status_registers.rsp_rdata[0]$_DFF_P_/QN
+           to u_axil_slave.s_axil_rdata[0]$_DFF_P_/D; 2 of 16263 endpoints miss
+           fail hold/func/FF: -0.000276 ns (at least 0), u_angle_detector.gen_stage[6].tag_q[0]$_DFF_P_/QN
+           to u_angle_detector.gen_stage[7].tag_q[0]$_DFF_P_/D; 2 of 16263 endpoints miss
+   PASS  rtl          7 of 7 items passed
+   FAIL  record       16 of 17 items passed
+           fail cell_area_um2: 8894.6, recorded as 9145.5 (within 183)
+   SIGNOFF FAIL valleybrook (not signed off): 26 passed; failed: slack, electrical, record
+
+The own checks passed on the same database: reserved M7 tracks, SLVT at 8.9%
+of the cells, the floorplan and scan targets, a shift through all 16 chains,
+and the four-state reset simulation of its netlist. The hand-off views and the
+checks on them were not run for this database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run 08
+     - Run 11, before the ECO
+   * - Setup slack, SS (both modes)
+     - +33.9 ps
+     - +27.8 ps
+   * - Hold slack, SS / FF
+     - +26.2 ps / -2.5 ps
+     - -4.3 ps / -0.3 ps
+   * - Pins over the slew limit
+     - 0
+     - 46
+   * - Registers the rtl check cannot pair or prove
+     - 382
+     - 0
+   * - Placed cells, cell area
+     - 66,075, 9,145 um2
+     - 62,777, 8,895 um2
+   * - Wire
+     - 294 mm
+     - 296 mm
+   * - Power at SS (workload run)
+     - 60.6 mW
+     - 60.8 mW
+   * - Static drop
+     - 1.08% (6.8 mV)
+     - 1.08% (6.8 mV)
+
+Not checked: this database is not what ``make`` builds, since the ECO stage
+fails on it. The DRC deck ran on the windows that sign-off samples.

@@ -99,10 +99,10 @@ only. Area is the standard-cell area without taps and memories.
      - 0 (router)
      - n/a
    * - :doc:`11_release`
-     - routed from an empty build (new RTL), ECO
-     - +27.8 (extracted, flow, before the ECO)
+     - routed from an empty build (new RTL); ECO route failed; sign-off of the routed database
+     - +27.8 (sign-off)
      - 0
-     - -4.3 (extracted, flow, SS, before the ECO)
+     - -4.3 (sign-off, SS)
      - 0
-     - 0 (router)
-     - 8,895 (global route, repaired)
+     - 0 (router), 0 (sign-off DRC); ECO route 892
+     - 8,895
