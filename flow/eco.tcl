@@ -8,6 +8,9 @@ source flow/constraints.tcl
 source flow/reports.tcl
 
 set block [ord::get_db_block]
+# The same layers as the route stage, for the new nets' guides
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $route_layer_adjustment
 
 # Extracted timing at both corners
 # The route stage's SPEF is read rather than extracted here, since extraction
@@ -96,9 +99,9 @@ foreach net [$block getNets] {
         lappend unrouted [$net getName]
     }
 }
-# Neighbours of the changed cells lose their wires too. The router stopped on
-# pins beside new cells that had lost their access point (DRT-1231 in run 11),
-# once for each such pin, and every stop cost a whole new route.
+# Nets on the cells beside a pin on which the router stops (below). In the
+# first ECO of run 11 these nets kept their wires, and the router stopped on
+# four such pins; cells are binned by 5 um squares to find them.
 set bin_size [expr {5 * [$block getDbUnitsPerMicron]}]
 set bins {}
 foreach inst [$block getInsts] {
@@ -134,17 +137,33 @@ proc unroute_near {inst distance} {
     }
     return $count
 }
-set neighbours 0
-dict for {name flag} $changed_cells {
-    incr neighbours [unroute_near [$block findInst $name] 0.5]
-}
-puts "eco: [dict size $changed_cells] cells new, resized or moved; [llength $unrouted] nets to route, $neighbours of them beside those cells"
+puts "eco: [dict size $changed_cells] cells new, resized or moved; [llength $unrouted] nets to route"
 global_route -end_incremental -congestion_report_file $flow_build/reports/eco_congestion.rpt
 
+# The clock tree's root nets carry a double-spacing rule for the router. The
+# database keeps their pin vias as tapered, on the default rule (TAPER in the
+# DEF), but the router reading the routed database back judged those vias by
+# the double spacing against the rails: about 700 markers on M1 and M2 in runs
+# 10 and 11, where the route stage that drew them left none. They cost three
+# passes over the whole block, and a route of every net could not clear them
+# (run 11). The ECO unroutes no clock net, sign-off's deck knows no such
+# rule, and the wires that the router leaves in place keep their spacing.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "eco: spacing rule taken off $ndr_nets clock nets"
+
 # Detailed route of the unrouted nets
-# The router can stop on a pin of an untouched net that lost its access point
-# beside a new cell (DRT-1231). In run 11 it stopped three times, each time on
-# another pin, about 25 minutes in.
+# The router can stop on a pin of a net that kept its wires, finding it
+# without an access point (DRT-1231). Run 11 stopped on four such pins, each
+# about 25 minutes in, with the markers above still open; run 12 did not stop.
+# On a stop, that pin's net and the nets on the cells within 1 um of it lose
+# their wires, and the route runs again.
+set route_attempts 5
 for {set attempt 1} {1} {incr attempt} {
     set failed [catch {
         tee -variable route_output [list detailed_route \
@@ -154,21 +173,25 @@ for {set attempt 1} {1} {incr attempt} {
     } message]
     if {!$failed} break
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
-    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 2} {
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= $route_attempts} {
         error "eco: detailed route failed on attempt $attempt: $message"
     }
-    # Each stop costs a whole route, so after one every signal net loses its
-    # wires and keeps its guides.
-    if {$attempt == 1} {
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            lappend unrouted [$net getName]
-        }
-        puts "eco: [lindex $pins 1] has no access point, every signal net is routed again"
-        continue
+    set pin [lindex $pins 1]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "eco: no instance for the pin $pin" }
+    set count 0
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend unrouted [$net getName]
+        incr count
     }
+    incr count [unroute_near $inst 1.0]
+    if {!$count} { error "eco: $pin has no access point, and no routed net is left beside it" }
+    puts "eco: $pin has no access point, attempt $attempt; $count nets on it and within 1 um lose their wires"
 }
+puts "eco: detailed route ended on attempt $attempt"
 check_antennas
 
 filler_placement $filler_cells

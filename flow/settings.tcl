@@ -88,9 +88,10 @@ set clock_delay_step 14.0
 set setup_margin 0
 set hold_margin 5
 set hold_buffer_percent 30
-# The ECO repairs on extracted parasitics, but its new and rerouted nets came
-# out up to 5 ps below its estimate (run 10), against a 5 ps goal at FF.
-set eco_hold_margin 10
+# The ECO repairs on extracted parasitics, for a goal of 5 ps at FF. A margin
+# of 10 ps asked for 1,137 hold buffers in run 11, whose route did not end
+# clean; 6 ps asked for 149 and ended at +5.6 ps after extraction (run 12).
+set eco_hold_margin 6
 set eco_slew_margin 10
 
 # Routing

@@ -24,7 +24,11 @@ def read_routes(path):
         routed = re.split(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\b", statement, maxsplit=1)
         if len(routed) == 2:
             body = re.split(r"\+\s*(?:USE|WEIGHT|SOURCE|PROPERTY)\b", routed[1])[0]
-            segments = sorted(" ".join(part.split()) for part in re.split(r"\bNEW\b", body) if part.strip())
+            # TAPER marks a default-rule piece of a net with a non-default rule.
+            # The ECO takes the rule off the clock nets, and their DEF then loses
+            # the keyword on wires that did not move, so it is not compared.
+            segments = sorted(" ".join(token for token in part.split() if token != "TAPER")
+                              for part in re.split(r"\bNEW\b", body) if part.strip())
         routes[name] = segments
     return routes
 
