@@ -59,7 +59,8 @@ own-checks: check-m7 check-vt $(BUILD)/views/valleybrook.v
 	$(MAKE) xprop SYNTH_NETLIST=$(BUILD)/views/valleybrook.v
 	$(MAKE) handoff-checks
 
-# SIGNOFF_FLAGS takes --record for a run whose figures go to runs/signoff.csv, and --release.
+# SIGNOFF_FLAGS takes --record for a run whose figures go to runs/signoff.csv, or --release;
+# the sign-off command refuses the two together.
 SIGNOFF_FLAGS ?=
 signoff: final views own-checks
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)

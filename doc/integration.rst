@@ -80,7 +80,7 @@ six planted faults, a slice off the 0.192 um grid, an M7 obstruction on a reserv
 track, a 600 um gap in the cascade), each of which must fail on its own fault.
 ``make own-checks`` runs all four.
 
-On the views of run 08 both checks pass. The reserved track check over the row reads
+On the views of run 13 both checks pass. The reserved track check over the row reads
 7,920 M7 obstructions (990 a slice) and finds none within 48 nm of any of the 8,370
 reserved tracks of the row.
 
@@ -114,13 +114,13 @@ top check times them with the clock at every slice's ``clk`` pin at the same tim
      - Setup slack
      - Hold slack
    * - SS
-     - +503.8 ps
-     - +200.0 ps
+     - +486.3 ps
+     - +207.0 ps
    * - FF
-     - +640.4 ps
-     - +97.1 ps
+     - +632.6 ps
+     - +98.9 ps
 
-The figures are the same on all seven hops and come from the views of run 08 with the
+The figures are the same on all seven hops and come from the views of run 13 with the
 row of ``make top-check``. The hold slack at FF is the skew that the top's tree may
 put between the ``clk`` pins of two neighbours.
 
@@ -134,7 +134,7 @@ the top must deliver both clocks of a slice with the same latency.
 
 The insertion delay inside the slice, from its clock pin to its registers and SRAMs on
 the rising edge, is given by the Liberty views (``min_clock_tree_path`` and
-``max_clock_tree_path``, run 08):
+``max_clock_tree_path``, run 13):
 
 .. list-table::
    :header-rows: 1
@@ -145,15 +145,15 @@ the rising edge, is given by the Liberty views (``min_clock_tree_path`` and
      - FF min
      - FF max
    * - ``clk``
-     - 222.4 ps
-     - 280.7 ps
-     - 134.0 ps
-     - 169.4 ps
+     - 201.2 ps
+     - 305.7 ps
+     - 137.5 ps
+     - 188.5 ps
    * - ``axil_clk``
-     - 259.9 ps
-     - 286.4 ps
-     - 149.2 ps
-     - 163.8 ps
+     - 293.5 ps
+     - 325.1 ps
+     - 167.7 ps
+     - 186.0 ps
 
 The other arcs of the views already contain this delay, so the top balances its tree
 to the slices' clock pins. Every slice should see ``clk`` at the same time, and the top's
@@ -164,8 +164,10 @@ these values for a macro unless it is given ``-no_insertion_delay``.
 
 Note that OpenSTA, with ideal clocks at the top, takes the slice's max clock tree path
 off the launching slice and the min path off the capturing one. On the cascade this
-reads both setup and hold 58 ps better at SS than the arcs give. The top check
-propagates the clocks over clock nets without parasitics instead.
+read both setup and hold 58 ps better at SS than the arcs give with the views of run
+08, whose two paths lay 58.3 ps apart; in run 13 they lie 104.5 ps apart, since the
+SRAMs are now clocked from higher up the tree. The top check propagates the clocks
+over clock nets without parasitics instead.
 
 Bring-up and resets
 -------------------
@@ -211,7 +213,7 @@ fed at every M9 strap along its full length, because ``[power]`` in
    :header-rows: 1
 
    * - Rail
-     - Block drop (run 08)
+     - Block drop (run 13)
      - Left to the top
    * - VDD
      - 6.82 mV (1.08%)
@@ -224,7 +226,7 @@ The top's share includes the drop along the M9 straps themselves. The block figu
 holds every point of every strap at the supply, so a top that feeds each strap at a
 single point will use a good part of its share on the strap alone.
 
-The power of the slice at SS in the workload run is 60.6 mW (run 08). It includes
+The power of the slice at SS in the workload run is 60.8 mW (run 13). It includes
 38.7 mW for the six SRAMs, 20.7 mW from their Liberty view and the 3 mW each that the
 specification's limits add to every SRAM.
 
@@ -255,7 +257,7 @@ has only an inverted output, so a chain with an odd number of flops inverts its 
      - 262
      - not inverted
 
-The lengths come from the trace of the routed netlist of run 08 (``make scan-sim``).
+The lengths come from the trace of the routed netlist of run 13 (``make scan-sim``).
 The 8 flops of the two reset synchronizers are in no chain.
 
 SRAM model

@@ -106,3 +106,19 @@ only. Area is the standard-cell area without taps and memories.
      - 0
      - 0 (router), 0 (sign-off DRC); ECO route 892
      - 8,895
+   * - :doc:`12_eco_clock_rule`
+     - ECO on the routed database of run 11, twice; sign-off of the first
+     - +26.1 (sign-off, first), +24.5 (extracted, flow, second)
+     - 0
+     - +5.6 (sign-off, FF, first), +5.6 (extracted, flow, FF, second)
+     - 0
+     - 0 (router, both), 0 (sign-off DRC, first)
+     - 8,906 (first)
+   * - :doc:`13_release`
+     - release 1.0: clean checkout to GDS, views and own checks; SIGNOFF PASS with ``--record`` and with ``--release``
+     - +24.5 (sign-off)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - 8,906

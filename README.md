@@ -16,32 +16,37 @@ stand at the west corners and the weight banks on the north and south edges. The
 derotator (yellow) and the angle detector (green) lie at the west centre, the
 NCOs and loop filters (orange, teal) in the north-east, and the combiner lanes
 across the centre and the east half. Drawn by `scripts/layout_picture.py`
-(`make picture`) from run 11.
+(`make picture`) from run 13.
 
 ## Status
 
-The block is **not signed off**. Run 11 rebuilt it from an empty `build/`
-(RTL and flow of commit 351cda5): synthesis, placement, clock tree and route
-ended with no router marker, but the ECO stage did not finish (its detailed
-route stopped on pins without access points, and its full route left 892
-markers, see `runs/11_release.rst`). The routed database before the ECO,
-copied as the final one by hand, was then signed off. That run ended SIGNOFF
-FAIL with 26 checks passed and three failed, each of whose items now stands in
-`signoff/pending` with its figure and cause:
+**Release 1.0, signed off.** Run 13 built the block from a clean checkout of
+commit 5eec62a with `build/` empty (`make signoff`, 8 flow threads): synthesis,
+placement, clock tree, route and the ECO on the routed database, GDS, the
+hand-off views and the own checks, in 85 minutes. The sign-off command then
+ran on that build twice: with `--record` (SIGNOFF PASS, 28 checks passed), whose
+figures are in `runs/signoff.csv` as of commit d9c0b2d, and with `--release`
+from that commit (SIGNOFF PASS, 29 checks passed, nothing open). The record is
+`runs/13_release.rst`. `signoff/pending` is empty.
 
-* `slack`: hold misses by 4.3 ps at SS and 0.3 ps at FF, two endpoints each, in
-  both modes (AXI4-Lite read data and the angle detector). Extraction gave
-  these paths up to 10 ps less than the global route's estimate.
-* `electrical`: 46 pins over the 0.32 ns slew limit (worst 0.346 ns at SS).
-* `record`: the cell area differs from the figures recorded from run 08.
+The own checks passed on the same database: reserved M7 tracks, SLVT share,
+floorplan and scan targets, scan shift through all 16 chains, the four-state
+reset simulation, the views against each other, and eight slices in a row built
+from the views.
 
-These are exactly what the ECO stage mends. The check of the routed netlist
-against the RTL now passes, as do DRC, LVS, routing, setup, the grid and the
-static drop. The own checks passed on the same database: reserved M7 tracks,
-SLVT share 8.9%, floorplan and scan targets, scan shift through all 16 chains,
-and the four-state reset simulation of its netlist. The hand-off views of run 11
-were not built, so the hand-off checks and the integration notes still rest on
-the views of run 08, and there is no release yet.
+Open, and not part of the sign-off:
+
+* The DRC deck runs on 56 of the die's 280 windows that the sign-off command
+  samples; the whole die was not run.
+* Paths through the SRAMs rest on their typical-only timing view, with a 10%
+  derate, and the SRAM power on the 3 mW that the limits add to the Liberty
+  figure, so the power and the drop count the SRAMs about twice.
+* The eight-slice check times the cascade with the Liberty views; flat timing of
+  eight netlists with their SPEF was not run. The flow aims at +5 ps of hold at
+  FF (+5.6 ps reached), since flat timing of a top can read hold inside a block a
+  few ps worse than the block alone.
+* The ECO stage's retry on a pin without an access point (DRT-1231) did not
+  occur in runs 12 and 13 and so has not run on this design since it changed.
 
 The RTL was frozen as of commit 5979dfb and changed once after it, so that
 synthesis keeps the register names that the sign-off check pairs. The outline
@@ -50,36 +55,33 @@ is the one the specification derives (die 190.080 x 136.080 um, core 190.080 x
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Clock `clk` | 813.8 ps (1.2288 GHz), SS, 5% OCV, 25 ps setup uncertainty | setup slack +27.8 ps (SS, both modes) | sign-off, run 11 |
-| Clock `axil_clk` | 1,627.6 ps (clk/2) | met in both modes | sign-off, run 11 |
-| Hold | met at SS and FF, 8 ps uncertainty | SS -4.3 ps, FF -0.3 ps (2 endpoints each) | sign-off, run 11 (open) |
-| Slew | at most 0.32 ns | 46 pins over, worst 0.346 ns | sign-off `electrical`, run 11 (open) |
-| Port budgets | sample stream 330 ps, cascade 370 ps, AXI4-Lite 810 ps | SDC checked, paths met | sign-off, run 11 |
-| Port registers | within 5% of the period (40.7 ps) of the mean arrival | passed (23.3 ps) | sign-off `clocks`, run 11 |
+| Clock `clk` | 813.8 ps (1.2288 GHz), SS, 5% OCV, 25 ps setup uncertainty | setup slack +24.5 ps (SS, functional) | sign-off, run 13 |
+| Clock `axil_clk` | 1,627.6 ps (clk/2) | met in both modes | sign-off, run 13 |
+| Hold | met at SS, TT and FF, 8 ps uncertainty | SS +7.9 ps, TT +9.1 ps, FF +5.6 ps (the flow aims at +5 ps at FF) | sign-off, run 13 |
+| Slew | at most 0.32 ns | no pin over | sign-off `electrical`, run 13 |
+| Port budgets | sample stream 330 ps, cascade 370 ps, AXI4-Lite 810 ps | SDC checked, paths met | sign-off, run 13 |
+| Port registers | within 5% of the period (40.7 ps) of the mean arrival | 23.3 ps | sign-off `clocks`, run 13 |
 | Loop update | at most 30 cycles | 30 cycles | bench `test=workload` |
 | Cascade in to out | at most 4 cycles | 4 cycles | bench `test=workload` |
 | Beam rate | 8 beams at 122.88 MS/s (983.04 MS/s) | 983.04 MS/s | bench `test=workload` |
-| Cells | about 52,000 | 57,307 synthesized, 62,777 placed with scan, tree and buffers | sign-off `size`, run 11 |
-| Outline | 1.4 to 1 at 46% starting utilization | 1.397, 46.1% | `check_floorplan`, run 04 |
-| Pin edges | stream and cascade in west, cascade out east, AXI4-Lite north | passed | `check_floorplan`, run 11 |
-| Signal layers | M1 to M7, M8 and M9 for supplies | passed | sign-off `routing`, run 11 |
-| Reserved M7 tracks | no shape within 48 nm of every third track | passed, 990 tracks | `check_m7_tracks`, run 11 |
-| SLVT share | at most 25% of cells | 8.9% | `check_vt_mix`, run 11 |
-| Static IR drop | within 2% per rail, SRAMs at 3 mW | 1.08% (6.8 mV) at 60.8 mW | sign-off `ir`, run 11 |
-| DRC and LVS | no class of error beyond a stock block's | passed, no router or deck marker | sign-off, run 11 |
-| Coverage | 90% of lines and branches | 99.8% lines, 98.6% branches | sign-off `coverage`, run 11 |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off `mutants`, run 11 |
-| Scan | full scan, chains of at most 600 | 16 chains (506 to 507 flops, 262 on `axil_clk`), shift simulated | `make scan-sim`, run 11 |
-| Reset | no control output unknown after reset | passed on the routed netlist | `make xprop`, run 11 |
+| Cells | about 52,000 | 57,307 synthesized, 62,928 placed with scan, tree and buffers | sign-off `size`, run 13 |
+| Outline | 1.4 to 1 at 46% starting utilization | 1.397, 46.1% | `check_floorplan`, run 13 |
+| Pin edges | stream and cascade in west, cascade out east, AXI4-Lite north | passed | `check_floorplan`, run 13 |
+| Signal layers | M1 to M7, M8 and M9 for supplies | passed | sign-off `routing`, run 13 |
+| Reserved M7 tracks | no shape within 48 nm of every third track | passed, 990 tracks | `check_m7_tracks`, run 13 |
+| SLVT share | at most 25% of cells | 8.9% | `check_vt_mix`, run 13 |
+| Static IR drop | within 2% per rail, SRAMs at 3 mW | 1.08% VDD, 1.01% VSS, at 60.8 mW | sign-off `ir`, run 13 |
+| DRC and LVS | no class of error beyond a stock block's | passed, no router or deck marker | sign-off, run 13 |
+| Coverage | 90% of lines and branches | 99.8% lines, 98.6% branches | sign-off `coverage`, run 13 |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off `mutants`, run 13 |
+| Scan | full scan, chains of at most 600 | 16 chains (506 to 507 flops, 262 on `axil_clk`), shift simulated | `make scan-sim`, run 13 |
+| Reset | no control output unknown after reset | passed on the routed netlist | `make xprop`, run 13 |
+| Eight slices in a row | reserved tracks clear, cascade met at SS and FF | passed; hold +207.0 ps SS, +98.9 ps FF | `make top-check`, run 13 |
 
 Slack, drop and power come from the sign-off command on the routed, extracted
 database. Figures through the SRAMs rest on their typical-only timing view and
-are estimates.
-
-The sign-off figures of run 11 come from the routed database before the ECO, at
-commit 351cda5. The power counts the SRAMs about twice: the locked limits add
-3 mW to every SRAM on top of what its Liberty view states, so the drop is
-measured at a higher power than the requirement asks.
+are estimates. Every figure in the table comes from run 13 (build of commit
+5eec62a) but the bench rows, which the sign-off command also ran in that run.
 
 ## Running it
 
@@ -111,8 +113,11 @@ Other targets:
 | `make picture` | the layout picture above, from the final database |
 
 `build/` may be a link to a folder elsewhere. Nothing under it is committed. From an empty
-`build/` the flow reaches the routed database in about 70 minutes on 8 flow
-threads, and the ECO's route takes about an hour more.
+`build/`, `make signoff` ran the flow, the views and the own checks in 85 minutes on
+8 flow threads (run 13); the ECO stage takes about 20 of them. The sign-off run
+itself takes about 10 minutes on 14 threads. `SIGNOFF_FLAGS` takes `--record` or
+`--release`, not both: the sign-off command refuses a release that writes its own
+record.
 
 ## Tools
 
