@@ -17,9 +17,8 @@ figures with the record:
 
 So the sign-off ran twice on the same build, each on 14 threads: with
 ``--record`` (10 minutes), whose ``runs/signoff.csv`` was committed as d9c0b2d,
-and then with ``--release`` from that commit (10 minutes). The commits between
-5eec62a and d9c0b2d change no file that the flow or sign-off reads but
-``runs/signoff.csv`` and the run records.
+and then with ``--release`` from that commit (10 minutes). Commit d9c0b2d changes
+``runs/signoff.csv`` alone against 5eec62a.
 
 .. code-block:: text
 
