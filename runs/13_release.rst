@@ -25,6 +25,12 @@ and then with ``--release`` from that commit (10 minutes). Commit d9c0b2d change
    SIGNOFF PASS valleybrook: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS valleybrook: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Last, ``make signoff THREADS=14 FLOW_THREADS=8 SIGNOFF_FLAGS=--release`` ran in the
+same checkout at bb9848a, whose later commits change only documents. No stage
+ran again, since no input of one had changed; the own checks ran again and
+passed, and the sign-off gave SIGNOFF PASS with 29 checks passed, in 13
+minutes in all.
+
 The flow
 --------
 

@@ -26,7 +26,9 @@ placement, clock tree, route and the ECO on the routed database, GDS, the
 hand-off views and the own checks, in 85 minutes. The sign-off command then
 ran on that build twice: with `--record` (SIGNOFF PASS, 28 checks passed), whose
 figures are in `runs/signoff.csv` as of commit d9c0b2d, and with `--release`
-from that commit (SIGNOFF PASS, 29 checks passed, nothing open). The record is
+from that commit (SIGNOFF PASS, 29 checks passed, nothing open). `make signoff
+SIGNOFF_FLAGS=--release` at commit bb9848a on the same build reran no stage,
+passed the own checks again and gave SIGNOFF PASS. The record is
 `runs/13_release.rst`. `signoff/pending` is empty.
 
 The own checks passed on the same database: reserved M7 tracks, SLVT share,
