@@ -642,8 +642,8 @@ The RTL has changed after the freeze for one reason only, the sign-off check of 
 against the RTL, which could not pair registers that synthesis renames or turns into constants.
 The synthesis of the frozen RTL gives 57,215 cells, 7,862 flops and 11,750 um2
 (7,537 of cells and 4,213 of SRAM). The outline follows from that area. As read into
-OpenROAD the design has 11,836 um2 of cells and SRAMs. At 46% this asks for a core of
-25,730 um2, which at 1.4 to 1 is 189.8 um wide. The die width is rounded up to 110 steps
+OpenROAD the design has 11,830 um2 of cells and SRAMs (7,617 and 4,213). At 46% this
+asks for a core of 25,717 um2, which at 1.4 to 1 is 189.8 um wide. The die width is rounded up to 110 steps
 of 1.728 um, 190.080 um. The core height is a whole number of row pairs, 250 rows of
 0.54 um (135.000 um), and a 0.54 um strip above and below it keeps the north and south
 pins clear of the M5 straps.
@@ -658,6 +658,11 @@ pins clear of the M5 straps.
    * - core
      - 190.080 x 135.000 um (25,661 um2), from (0, 0.54)
    * - starting utilization
-     - 46.1% (11,836 um2 over the core)
+     - 46.1% (11,830 um2 over the core)
    * - aspect ratio (die)
      - 1.397
+
+The frozen outline is written into the floorplan settings and is no longer derived on
+each run. The floorplan stage checks the synthesized netlist against it and stops with
+an error when the cells and SRAMs fill the core more than one point away from 46%. The
+outline must then be derived again as above.

@@ -15,3 +15,16 @@ unset_case_analysis [get_ports test_mode]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 set_dont_use $dont_use_cells
+
+# Hold repair alone may use the kit's hold delay cells, which the *xp* bar keeps
+# from every other repair. HB4xp67 gives about twice the delay of BUFx2 at FF for
+# a fifth more area and a quarter of its leakage, so the repair takes it first.
+# Where a path lacks the setup slack for its 55 ps at SS, a second pass with the
+# buffers mends what is left.
+proc repair_hold {margin} {
+    global hold_cells hold_buffer_percent
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
+    set_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
+}

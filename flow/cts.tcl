@@ -259,6 +259,8 @@ while {[set count [expr {int($lag / $step + 0.5)}]] > 0} {
 global_connect
 detailed_placement
 
+source flow/restitch.tcl
+
 # Port budgets now count from the built tree, so the SDC is read again.
 set ::clock_tree_built 1
 source flow/constraints.tcl
@@ -270,7 +272,7 @@ write_db $flow_build/cts_tree.odb
 
 # Setup and hold repair at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -64,7 +64,7 @@ repair_design -slew_margin $eco_slew_margin
 if {$setup_worst < 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $eco_hold_margin
 
 # Only new and resized cells move in legalization.
 set kept {}

@@ -34,33 +34,25 @@ if {[llength $srams] != 6} {
     error "expected six $sram_master instances, found [llength $srams]"
 }
 set placed_area [expr {$cell_area + $sram_area}]
-set core_target [expr {$placed_area / $start_utilization}]
-puts [format "synthesized area: cells %.1f um2, memories %.1f um2, core target %.1f um2" \
-    $cell_area $sram_area $core_target]
 
-# Outline
-# The core height is a whole number of row pairs and the die width a multiple
-# of die_width_step; of the candidates near the target we take the one whose
-# utilization and aspect ratio miss by the least, each counted in its tolerance.
-set best {}
-set height_guess [expr {sqrt($core_target / $aspect_ratio)}]
-for {set pairs [expr {int($height_guess / $row_pair_height) - 12}]} \
-    {$pairs <= int($height_guess / $row_pair_height) + 12} {incr pairs} {
-    set core_height [expr {$pairs * $row_pair_height}]
-    set die_width [expr {max(1, round($core_target / $core_height / $die_width_step)) * $die_width_step}]
-    set die_height [expr {$core_height + 2 * $core_margin_y}]
-    set utilization [expr {$placed_area / ($die_width * $core_height)}]
-    set aspect [expr {$die_width / $die_height}]
-    set miss [expr {abs($utilization - $start_utilization) / 0.01 + abs($aspect - $aspect_ratio) / 0.05}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-        set best [list $miss $die_width $die_height $utilization $aspect]
-    }
-}
-lassign $best miss die_width die_height utilization aspect
+# Frozen outline
 set core_bottom $core_margin_y
 set core_top [expr {$die_height - $core_margin_y}]
-puts [format "outline: die %.3f x %.3f um, start utilization %.2f%%, aspect %.3f" \
-    $die_width $die_height [expr {100 * $utilization}] $aspect]
+set core_height [expr {$core_top - $core_bottom}]
+set width_steps [expr {$die_width / $die_width_step}]
+set row_pairs [expr {$core_height / $row_pair_height}]
+if {abs($width_steps - round($width_steps)) > 1e-6 || abs($row_pairs - round($row_pairs)) > 1e-6} {
+    error [format "outline %.3f x %.3f um is off the %.3f um width step or the %.2f um row pairs" \
+        $die_width $die_height $die_width_step $row_pair_height]
+}
+set utilization [expr {$placed_area / ($die_width * $core_height)}]
+puts [format "synthesized area: cells %.1f um2, memories %.1f um2, %.2f%% of the frozen core" \
+    $cell_area $sram_area [expr {100 * $utilization}]]
+if {abs($utilization - $start_utilization) > $utilization_tolerance} {
+    error [format "the synthesized netlist fills %.2f%% of the frozen core, not %.0f%% within %.0f points; derive the outline again" \
+        [expr {100 * $utilization}] [expr {100 * $start_utilization}] [expr {100 * $utilization_tolerance}]]
+}
+puts [format "outline: die %.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

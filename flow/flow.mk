@@ -73,7 +73,7 @@ scan: $(FLOW_BUILD)/scan.odb
 global_place: $(FLOW_BUILD)/global_place.odb
 place: $(FLOW_BUILD)/place.odb
 
-$(eval $(call stage_rule,cts,$(FLOW_BUILD)/place.odb,flow/reports.tcl))
+$(eval $(call stage_rule,cts,$(FLOW_BUILD)/place.odb,flow/reports.tcl flow/restitch.tcl))
 
 cts: $(FLOW_BUILD)/cts.odb
 

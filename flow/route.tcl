@@ -30,7 +30,7 @@ set route_hold_margin 7
 foreach sram [get_cells -filter "ref_name == $sram_master"] {
     set_clock_uncertainty -hold [expr {8 + 17}] [get_pins [get_full_name $sram]/$sram_clock_pin]
 }
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $route_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/reports/route_congestion_timing.rpt

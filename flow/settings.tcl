@@ -5,13 +5,20 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set design_name valleybrook
 
 # Outline
+# Frozen with the RTL, and derived in the specification (Cell count). The die
+# width is a whole number of 1.728 um steps, the common multiple of the 0.054 um
+# site and three M7 pitches, and the core is 250 rows with a 0.54 um strip above
+# and below it for the north and south pins.
+set die_width 190.080
+set die_height 136.080
+set core_margin_y 0.54
+set die_width_step 1.728
+set row_pair_height 0.54
 set start_utilization 0.46
 set aspect_ratio 1.4
-# 1.728 um is the common multiple of the 0.054 um site and three M7 pitches.
-set die_width_step 1.728
-# Core height in whole row pairs, and an edge strip above and below the core for the north and south pins.
-set row_pair_height 0.54
-set core_margin_y 0.54
+# The floorplan stops when the synthesized netlist fills the core more than
+# this far from start_utilization, since the outline must then be derived again.
+set utilization_tolerance 0.01
 
 # Memories, found by master and named by their place in the hierarchy
 set sram_master fakeram_256x64
@@ -88,6 +95,7 @@ set clock_delay_step 14.0
 set setup_margin 0
 set hold_margin 5
 set hold_buffer_percent 30
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The ECO repairs on extracted parasitics, for a goal of 5 ps at FF. A margin
 # of 10 ps asked for 1,137 hold buffers in run 11, whose route did not end
 # clean; 6 ps asked for 149 and ended at +5.6 ps after extraction (run 12).
