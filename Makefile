@@ -10,7 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: all ci ci-signoff bench mutants coverage early signoff own-checks check-m7 check-vt check-cases handoff-checks clean
+.PHONY: all ci ci-signoff bench mutants coverage early signoff own-checks check-m7 check-vt check-cases handoff-checks hold-census clean
 
 all: final
 
@@ -64,6 +64,16 @@ own-checks: check-m7 check-vt $(BUILD)/views/valleybrook.v
 SIGNOFF_FLAGS ?=
 signoff: final views own-checks
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Hold buffers of the final database by load, asking check, chain skew and power.
+# It reads the parasitics and the power table of a full sign-off run.
+CENSUS_RUN ?= $(BUILD)/signoff/valleybrook
+hold-census:
+	@mkdir -p $(BUILD)/checks/census
+	CENSUS_ODB=$(BUILD)/flow/final.odb CENSUS_SPEF_DIR=$(CENSUS_RUN)/parasitics \
+	CENSUS_POWER=$(CENSUS_RUN)/power/instances.tsv CENSUS_OUT=$(BUILD)/checks/census/hold_census.rpt \
+	openroad -no_init -no_splash -threads 4 -exit scripts/hold_census.tcl > $(BUILD)/checks/census/hold_census.log
+	@cat $(BUILD)/checks/census/hold_census.rpt
 
 clean:
 	rm -rf $(BUILD)/*

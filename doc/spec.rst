@@ -600,6 +600,21 @@ The writes into the SRAMs keep over 350 ps of setup slack, and the reads gain th
 arrival. Flops and the clock tree are LVT. SLVT is used only where timing needs it and
 stays at or below 25% of the cells, counted on the final netlist.
 
+The scan chains are stitched twice. After global placement each domain's flops are
+split into bands from west to east and stitched by place, so that the placer sees
+realistic scan nets. Once the tree is built the chains are stitched again by clock leaf.
+Each chain takes whole leaves, and a leaf's flops follow one another, so that most
+neighbours share a leaf and see a few ps of skew. The leaves of a chain climb the west
+half of its span and come back down the east half. From each leaf the chain moves on to
+one of the next four, and prefers one whose clock is no later than that of the leaf it
+leaves, since a later neighbour asks for hold delay at FF in shift. A chain stays within
+its clock domain and keeps its scan ports.
+
+Hold repair uses the kit's hold delay cells (HB1xp67 to HB4xp67), which every other
+repair leaves alone. The repair picks HB4xp67, which gives 32 ps at FF against 14 ps
+for BUFx2. Where a path has too little setup slack for its 55 ps at SS, a second pass
+mends the rest with buffers.
+
 Memories
 --------
 

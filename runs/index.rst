@@ -122,3 +122,11 @@ only. Area is the standard-cell area without taps and memories.
      - 0
      - 0 (router), 0 (sign-off DRC)
      - 8,906
+   * - :doc:`14_hold_buffer_trials`
+     - census of run 13's hold buffers; clock tree stage and global route from run 13's placement (three trials, not kept)
+     - +0.7 (trial b, global route, repaired)
+     - 0
+     - +7.0 (trial b, global route, FF)
+     - 0
+     - not run
+     - 8,617 (trial b)
