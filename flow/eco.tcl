@@ -22,15 +22,31 @@ foreach corner {slow fast} {
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_violations [sta::max_slew_violation_count]
-puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew violations" \
-    $setup_worst $hold_worst $slew_violations]
+
+# Register clock pins over the clock slew limit at SS
+# Sign-off holds them to 60 ps at TT, which the flow does not load. Run 15's
+# worst pin read 78.7 ps at SS and 70.8 ps at TT, and the next 52.6 ps at SS, so
+# the ECO keeps every pin within 60 ps at SS.
+set clock_slew_limit 60
+proc slow_clock_pins {} {
+    global clock_slew_limit
+    set found {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property [$pin instance] is_memory]} continue
+        if {[get_property $pin slew_max] > $clock_slew_limit} { lappend found $pin }
+    }
+    return $found
+}
+set slow_clock_pins [slow_clock_pins]
+puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew violations, %d clock pins over %.0f ps" \
+    $setup_worst $hold_worst $slew_violations [llength $slow_clock_pins] $clock_slew_limit]
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
     > $flow_build/reports/eco_start.hold_paths.rpt
 
 # With nothing to mend, the routed database goes on as it is. Hold is held to
 # 5 ps at FF, since flat timing at a top read hold inside a block a few ps worse.
 set eco_hold_target 5
-if {$setup_worst >= 0 && $hold_worst >= $eco_hold_target && $slew_violations == 0} {
+if {$setup_worst >= 0 && $hold_worst >= $eco_hold_target && $slew_violations == 0 && ![llength $slow_clock_pins]} {
     puts "eco: no violation, the routed database is final as it is; 0 nets routed again"
     file copy -force $flow_build/route.odb $flow_build/final.odb
     file mtime $flow_build/final.odb [clock seconds]
@@ -57,6 +73,53 @@ foreach net [$block getNets] {
 # Edits
 remove_fillers
 global_route -start_incremental
+
+# Clock leaves with a slow pin
+# A leaf whose far sinks see too slow an edge gets a second driver of the same
+# size, fed from the same net and placed among the sinks nearer the slow pin
+# than the old driver. Those sinks keep about the same arrival.
+set dbu [$block getDbUnitsPerMicron]
+set split_leaves {}
+foreach pin $slow_clock_pins {
+    set sink [sta::sta_to_db_pin $pin]
+    set net [$sink getNet]
+    if {[dict exists $split_leaves [$net getName]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "clock pin [get_full_name $pin] is not driven by a clock buffer"
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [[$sink getInst] getLocation] slow_x slow_y
+    set moved {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $slow_x) + abs($y - $slow_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+            lappend moved $iterm
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    set index [dict size $split_leaves]
+    set clone [odb::dbInst_create $block [$driver getMaster] clock_split_$index]
+    set clone_net [odb::dbNet_create $block clock_split_net_$index]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $clone_net
+    }
+    $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $clone setPlacementStatus PLACED
+    dict set split_leaves [$net getName] 1
+    puts "eco: clock leaf [$net getName] split, [llength $moved] sinks to [$clone getName]"
+}
 
 # Long SRAM write data nets reached 0.37 ns of slew at SS once extracted, over
 # the 0.32 ns limit, so slew is repaired with a margin first.
