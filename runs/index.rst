@@ -130,3 +130,11 @@ only. Area is the standard-cell area without taps and memories.
      - 0
      - not run
      - 8,617 (trial b)
+   * - :doc:`15_release_1_1_clock_slew`
+     - release 1.1 candidate: clean checkout to GDS, views and own checks; SIGNOFF FAIL on one clock pin's slew
+     - +16.1 (sign-off)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - 8,610
