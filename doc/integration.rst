@@ -80,7 +80,7 @@ six planted faults, a slice off the 0.192 um grid, an M7 obstruction on a reserv
 track, a 600 um gap in the cascade), each of which must fail on its own fault.
 ``make own-checks`` runs all four.
 
-On the views of run 13 both checks pass. The reserved track check over the row reads
+On the views of run 16 both checks pass. The reserved track check over the row reads
 7,920 M7 obstructions (990 a slice) and finds none within 48 nm of any of the 8,370
 reserved tracks of the row.
 
@@ -114,13 +114,13 @@ top check times them with the clock at every slice's ``clk`` pin at the same tim
      - Setup slack
      - Hold slack
    * - SS
-     - +486.3 ps
-     - +207.0 ps
+     - +450.3 ps
+     - +224.4 ps
    * - FF
-     - +632.6 ps
-     - +98.9 ps
+     - +619.7 ps
+     - +114.8 ps
 
-The figures are the same on all seven hops and come from the views of run 13 with the
+The figures are the same on all seven hops and come from the views of run 16 with the
 row of ``make top-check``. The hold slack at FF is the skew that the top's tree may
 put between the ``clk`` pins of two neighbours.
 
@@ -134,7 +134,7 @@ the top must deliver both clocks of a slice with the same latency.
 
 The insertion delay inside the slice, from its clock pin to its registers and SRAMs on
 the rising edge, is given by the Liberty views (``min_clock_tree_path`` and
-``max_clock_tree_path``, run 13):
+``max_clock_tree_path``, run 16):
 
 .. list-table::
    :header-rows: 1
@@ -145,15 +145,15 @@ the rising edge, is given by the Liberty views (``min_clock_tree_path`` and
      - FF min
      - FF max
    * - ``clk``
-     - 201.2 ps
-     - 305.7 ps
-     - 137.5 ps
-     - 188.5 ps
+     - 209.0 ps
+     - 300.0 ps
+     - 131.9 ps
+     - 182.1 ps
    * - ``axil_clk``
-     - 293.5 ps
-     - 325.1 ps
-     - 167.7 ps
-     - 186.0 ps
+     - 275.0 ps
+     - 304.9 ps
+     - 157.7 ps
+     - 174.9 ps
 
 The other arcs of the views already contain this delay, so the top balances its tree
 to the slices' clock pins. Every slice should see ``clk`` at the same time, and the top's
@@ -165,7 +165,7 @@ these values for a macro unless it is given ``-no_insertion_delay``.
 Note that OpenSTA, with ideal clocks at the top, takes the slice's max clock tree path
 off the launching slice and the min path off the capturing one. On the cascade this
 read both setup and hold 58 ps better at SS than the arcs give with the views of run
-08, whose two paths lay 58.3 ps apart; in run 13 they lie 104.5 ps apart, since the
+08, whose two paths lay 58.3 ps apart; in run 16 they lie 91.0 ps apart, since the
 SRAMs are now clocked from higher up the tree. The top check propagates the clocks
 over clock nets without parasitics instead.
 
@@ -213,21 +213,21 @@ fed at every M9 strap along its full length, because ``[power]`` in
    :header-rows: 1
 
    * - Rail
-     - Block drop (run 13)
+     - Block drop (run 16)
      - Left to the top
    * - VDD
-     - 6.82 mV (1.08%)
-     - 5.78 mV (0.92%)
+     - 6.81 mV (1.08%)
+     - 5.79 mV (0.92%)
    * - VSS
-     - 6.35 mV (1.01%)
-     - 6.25 mV (0.99%)
+     - 6.34 mV (1.01%)
+     - 6.26 mV (0.99%)
 
 The top's share includes the drop along the M9 straps themselves. The block figure
 holds every point of every strap at the supply, so a top that feeds each strap at a
 single point will use a good part of its share on the strap alone.
 
-The power of the slice at SS in the workload run is 60.8 mW (run 13). It includes
-38.7 mW for the six SRAMs, 20.7 mW from their Liberty view and the 3 mW each that the
+The power of the slice at SS in the workload run is 60.0 mW (run 16). It includes
+38.8 mW for the six SRAMs, 20.8 mW from their Liberty view and the 3 mW each that the
 specification's limits add to every SRAM.
 
 Scan
@@ -244,20 +244,20 @@ has only an inverted output, so a chain with an odd number of flops inverts its 
      - Clock
      - Flops each
      - Output
-   * - 0 to 6, 8 to 13
+   * - 1, 2, 4 to 9, 12 to 14
      - ``clk``
-     - 506
+     - 496 to 512 (even)
      - not inverted
-   * - 7, 14
+   * - 0, 3, 10, 11
      - ``clk``
-     - 507
+     - 509, 511, 507, 507
      - inverted
    * - 15
      - ``axil_clk``
      - 262
      - not inverted
 
-The lengths come from the trace of the routed netlist of run 13 (``make scan-sim``).
+The lengths come from the trace of the routed netlist of run 16 (``make scan-sim``).
 The 8 flops of the two reset synchronizers are in no chain.
 
 SRAM model

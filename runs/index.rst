@@ -138,3 +138,11 @@ only. Area is the standard-cell area without taps and memories.
      - 0
      - 0 (router), 0 (sign-off DRC)
      - 8,610
+   * - :doc:`16_release_1_1`
+     - release 1.1: the ECO stage and later stages of run 15's build again; SIGNOFF PASS with ``--record`` and with ``--release``
+     - +16.1 (sign-off)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - 8,611

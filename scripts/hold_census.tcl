@@ -413,7 +413,7 @@ foreach inst [$block getInsts] {
                 break
             }
             set terminals [one_input $cell]
-            if {![llength $terminals] || ![regexp {^(BUF|INV)} $master]} {
+            if {![llength $terminals] || ![regexp {^(BUF|INV|HB\d)} $master]} {
                 error "SI of $flop traces back to [$cell getName] ($master), neither a buffer, an inverter, a scan flop nor a scan_in port"
             }
             if {[info exists hold_input([$cell getName])]} { incr holds }
