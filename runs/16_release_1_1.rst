@@ -70,6 +70,44 @@ Setup slack is 8.4 ps below release 1.0's. The worst path runs inside the NCO ba
 (``snap_phase[10]`` to ``nco_theta[9]``), whose placement differs from run 13's,
 as run 15 explains.
 
+Hold-buffer census
+------------------
+
+``make hold-census`` on this build's final database and sign-off run (160 s),
+beside run 13's:
+
+.. code-block:: text
+
+   hold_master: HB4xp67_ASAP7_75t_L 1184
+
+   class        buffers  area_um2        run 13
+   scan_input       273     27.86          2284
+   hold_buffer       68      6.94          1801
+   inverter         551     56.24           490
+   sram_input         0      0.00           202
+   flop_d           100     10.21           291
+   other            192     19.60           248
+   total           1184    120.84          5316 (387.54 um2)
+
+   pair      worst_ps  timed asking buffers
+   func FF       6.10   1139    522     575
+   shift FF      6.10   1139    522     575
+   no pair asks: 609 (run 13: 2,523)
+
+   chain flops  hops  leaf  gate later  max_ps mean_ps holds
+   total  7854  7838  7013  7302  4320    17.4     0.5   292   (run 13: 2529 leaf, 24.1 max, 3132 holds)
+
+             count    int_mw switch_mw   leak_mw  total_mw
+   hold       1184     0.045     0.040     0.003     0.088   (run 13: 0.490)
+
+Now 7,013 of the 7,838 chain hops stay on one clock leaf, against 2,529, and the
+SI nets carry 292 delay cells, against 3,132 buffers. The largest class left is
+functional: delay cells ahead of an inverter (551), mostly on short paths into the
+lag delay registers. About half of the delay cells (609) are asked for by no check
+once extracted, as in run 13, because the clock tree stage repairs on placement
+estimates. The hold cells take 0.088 mW, 0.4 mW less than run 13's buffers, which
+is about half of the 0.8 mW that the block saved.
+
 Own checks
 ----------
 
