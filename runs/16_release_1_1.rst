@@ -102,8 +102,8 @@ beside run 13's:
 
 Now 7,013 of the 7,838 chain hops stay on one clock leaf, against 2,529, and the
 SI nets carry 292 delay cells, against 3,132 buffers. The largest class left is
-functional: delay cells ahead of an inverter (551), mostly on short paths into the
-lag delay registers. About half of the delay cells (609) are asked for by no check
+functional: delay cells ahead of an inverter (551). Which paths they sit on was not
+read. About half of the delay cells (609) are asked for by no check
 once extracted, as in run 13, because the clock tree stage repairs on placement
 estimates. The hold cells take 0.088 mW, 0.4 mW less than run 13's buffers, which
 is about half of the 0.8 mW that the block saved.
