@@ -146,7 +146,7 @@ proc leaf_span {net} {
 
 for {set pass 1} {1} {incr pass} {
     set slow_leaves {}
-    foreach pin [slow_clock_pins $clock_slew_aim] {
+    foreach pin [slow_clock_pins $clock_slew_aim register] {
         dict set slow_leaves [[sta::sta_to_db_pin $pin] getNet] 1
     }
     foreach net [$block getNets] {
@@ -260,26 +260,42 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 
 # Memory clocks on the register tree
-# Each SRAM gets a clock buffer of its own, beside a sink of a tree net, that
-# drives its clock pin. The SRAM asks for 50 ps of hold, against about 30 ps of
-# clock to Q from the flops that feed it at FF, so its buffer is moved up the
-# tree a level at a time until the SRAM is clocked 20 ps ahead of the earliest
-# of those flops at SS. A 40 ps lead took four levels, and the long branches
-# from the trunks made those flops 25 ps later. Paths into the SRAMs have over
-# 400 ps of setup to spare, and their read paths gain what the lead takes.
+# Each SRAM gets two clock buffers of its own: a tap beside a sink of a tree
+# net, and a driver beside the SRAM's clock pin. The SRAM asks for 50 ps of
+# hold, against about 30 ps of clock to Q from the flops that feed it at FF, so
+# the tap is moved up the tree a level at a time until the SRAM is clocked
+# 20 ps ahead of the earliest of those flops at SS. A 40 ps lead took four
+# levels, and the long branches from the trunks made those flops 25 ps later.
+# Paths into the SRAMs have over 400 ps of setup to spare, and their read paths
+# gain what the lead takes. With one buffer at the tap, the wire to the pin ran
+# up to 40 um and the pin read 66.3 ps at TT in run 17. With one buffer at the
+# pin, that wire loaded level-one trunks, and the register skew at FF rose 8 ps.
 set sram_clock_lead 20
 set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set dbu [$block getDbUnitsPerMicron]
+set sram_tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 proc nearest_sink {net x y} {
     set nearest ""
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
+        if {![$iterm isInputSignal] || [string match *_clock_tap [[$iterm getInst] getName]]} continue
         lassign [[$iterm getInst] getLocation] sink_x sink_y
         set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
         if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list [$iterm getInst] $distance] }
     }
     return [lindex $nearest 0]
+}
+
+# In the channel in front of the pin, on whichever side the SRAM faces
+proc sram_buffer_location {sram buffer pin_x pin_y} {
+    set master [$buffer getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$sram getBBox]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set x [expr {[$box xMin] - [$master getWidth] - $dbu}]
+    } else {
+        set x [expr {[$box xMax] + $dbu}]
+    }
+    return [list $x [expr {$pin_y - [$master getHeight] / 2}]]
 }
 
 set sram_taps {}
@@ -304,18 +320,25 @@ foreach sram $srams {
     set feed [$feed getNet]
 
     set name [string map {. _ \\ "" [ "" ] ""} [$sram getName]]
+    set tap [odb::dbInst_create $block $sram_tap_master ${name}_clock_tap]
+    set tap_net [odb::dbNet_create $block ${name}_clock_tap]
     set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_clock_buffer]
     set net [odb::dbNet_create $block ${name}_clock]
+    $tap_net setSigType CLOCK
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
+    [$tap findITerm A] connect $feed
+    [$tap findITerm Y] connect $tap_net
+    [$buffer findITerm A] connect $tap_net
     [$buffer findITerm Y] connect $net
     [$sram findITerm $sram_clock_pin] connect $net
-    $buffer setLocation {*}[[nearest_sink $feed $pin_x $pin_y] getLocation]
+    $tap setLocation {*}[[nearest_sink $feed $pin_x $pin_y] getLocation]
+    $buffer setLocation {*}[sram_buffer_location $sram $buffer $pin_x $pin_y]
+    $tap setPlacementStatus PLACED
     $buffer setPlacementStatus PLACED
-    dict set sram_taps $sram [list $buffer $registers $pin_x $pin_y]
+    dict set sram_taps $sram [list $tap $registers $pin_x $pin_y]
 }
 
-for {set pass 0} {$pass <= 6} {incr pass} {
+for {set pass 0} {$pass <= 8} {incr pass} {
     estimate_parasitics -placement
     set moved 0
     dict for {sram tap} $sram_taps {
@@ -343,7 +366,7 @@ for {set pass 0} {$pass <= 6} {incr pass} {
         incr moved
     }
     if {!$moved} break
-    if {$pass == 6} { error "memory clocks did not reach their lead" }
+    if {$pass == 8} { error "memory clocks did not reach their lead" }
 }
 detailed_placement
 

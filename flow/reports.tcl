@@ -202,18 +202,19 @@ proc drc_markers {file} {
     return $count
 }
 
-# Register clock pins slower than a limit, at the worst loaded corner
-proc slow_clock_pins {limit} {
+# Register and SRAM clock pins slower than a limit, at the worst loaded corner
+proc slow_clock_pins {limit {kinds {register SRAM}}} {
     set found {}
     foreach pin [sta::all_registers -clock_pins] {
-        if {[get_property [$pin instance] is_memory]} continue
+        set kind [expr {[get_property [$pin instance] is_memory] ? "SRAM" : "register"}]
+        if {$kind ni $kinds} continue
         if {[get_property $pin slew_max] > $limit} { lappend found $pin }
     }
     return $found
 }
 
-# The clock tree: register clock slew, insertion delay and skew by clock, the
-# tree's cells and clock power at SS. Stops the stage on a register clock pin
+# The clock tree: register and SRAM clock slew, insertion delay and skew by
+# clock, the tree's cells and clock power at SS. Stops the stage on a clock pin
 # over the slew limit.
 proc clock_tree_report {stage} {
     global flow_build clock_slew_limit
@@ -222,15 +223,19 @@ proc clock_tree_report {stage} {
     set report [open $flow_build/reports/$stage.tree.rpt w]
 
     # Clock pin slew
-    set worst {0 none}
+    set worst {register {0 none} SRAM {0 none}}
     foreach pin [sta::all_registers -clock_pins] {
-        if {[get_property [$pin instance] is_memory]} continue
+        set kind [expr {[get_property [$pin instance] is_memory] ? "SRAM" : "register"}]
         set slew [get_property $pin slew_max]
-        if {$slew > [lindex $worst 0]} { set worst [list $slew [get_full_name $pin]] }
+        if {$slew > [lindex [dict get $worst $kind] 0]} { dict set worst $kind [list $slew [get_full_name $pin]] }
     }
-    set slow [llength [slow_clock_pins $clock_slew_limit]]
-    puts $report [format "register clock pin slew, SS: worst %.1f ps at %s; %d pins over %.0f ps" \
-        {*}$worst $slow $clock_slew_limit]
+    set slow 0
+    foreach kind {register SRAM} {
+        set count [llength [slow_clock_pins $clock_slew_limit $kind]]
+        puts $report [format "%s clock pin slew, SS: worst %.1f ps at %s; %d pins over %.0f ps" \
+            $kind {*}[dict get $worst $kind] $count $clock_slew_limit]
+        incr slow $count
+    }
 
     # Insertion delay and skew
     foreach clock {clk axil_clk} {
@@ -298,6 +303,6 @@ proc clock_tree_report {stage} {
     close $report
     puts [exec cat $flow_build/reports/$stage.tree.rpt]
     if {$slow} {
-        error "clock_tree_report: $slow register clock pins over $clock_slew_limit ps at SS"
+        error "clock_tree_report: $slow register or SRAM clock pins over $clock_slew_limit ps at SS"
     }
 }
