@@ -21,10 +21,18 @@ set_dont_use $dont_use_cells
 # a fifth more area and a quarter of its leakage, so the repair takes it first.
 # Where a path lacks the setup slack for its 55 ps at SS, a second pass with the
 # buffers mends what is left.
+#
+# The spare flops are dont_touch once the tree is built, and the repair then
+# stops (RSZ-3009) on a driver whose only short path ends at a spare's scan
+# input. They are freed for the hold repair alone, which only puts delay cells
+# in front of their pins, and the stage's spare check follows.
 proc repair_hold {margin} {
     global hold_cells hold_buffer_percent
+    set spare_flops [get_cells -quiet spare_*_flop*]
+    if {[llength $spare_flops]} { unset_dont_touch $spare_flops }
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
     set_dont_use $hold_cells
     repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
+    if {[llength $spare_flops]} { set_dont_touch $spare_flops }
 }

@@ -147,7 +147,10 @@ proc leaf_span {net} {
 for {set pass 1} {1} {incr pass} {
     set slow_leaves {}
     foreach pin [slow_clock_pins $clock_slew_aim] {
-        dict set slow_leaves [[sta::sta_to_db_pin $pin] getNet] 1
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        # A leaf down to one sink cannot be split. It stays, and the tree report
+        # still stops the stage if it is over the limit.
+        if {[llength [$net getITerms]] > 2} { dict set slow_leaves $net 1 }
     }
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [dict exists $slow_leaves $net]} continue
@@ -371,6 +374,10 @@ detailed_placement
 
 source flow/restitch.tcl
 
+# Spare flops are held from here on. Before the tree they stay free, because
+# the tree builder must reconnect their clock pins.
+set_dont_touch [get_cells spare_*_flop*]
+
 # Port budgets now count from the built tree, so the SDC is read again.
 set ::clock_tree_built 1
 source flow/constraints.tcl
@@ -379,6 +386,7 @@ estimate_parasitics -placement
 stage_reports cts_tree
 clock_reports cts_tree
 clock_tree_report cts_tree
+check_spares cts_tree
 write_db $flow_build/cts_tree.odb
 
 # Setup repair at both corners
@@ -390,4 +398,5 @@ estimate_parasitics -placement
 stage_reports cts
 clock_reports cts
 clock_tree_report cts
+check_spares cts
 write_db $flow_build/cts.odb

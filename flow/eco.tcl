@@ -57,6 +57,7 @@ set swapped {}
 foreach inst [get_cells -hierarchical *] {
     set cell [get_property $inst ref_name]
     if {![string match *_SL $cell] || [string match FILLER* $cell] || [string match TAPCELL* $cell]} continue
+    if {[string match spare_* [get_full_name $inst]]} continue
     incr slvt_before
     set outputs [get_pins -of_objects $inst -filter "direction==output"]
     if {![llength $outputs]} continue
@@ -107,6 +108,7 @@ set hold_worst $hold_after
 # With nothing to mend, the routed database goes on as it is.
 if {$setup_worst >= 0 && $hold_worst >= $hold_aim && $slew_violations == 0} {
     puts "eco: no violation, the routed database is final with its Vt swaps; 0 nets routed again"
+    check_spares eco
     write_db $flow_build/final.odb
     write_def $flow_build/final.def
     file copy -force $flow_build/route.spef $flow_build/eco.spef
@@ -276,6 +278,7 @@ set markers [drc_markers $flow_build/reports/eco_drc.rpt]
 puts "eco: $markers DRC markers left by the router, [llength [lsort -unique $unrouted]] nets routed"
 if {$markers} { error "eco: the router left $markers markers" }
 
+check_spares eco
 write_db $flow_build/final.odb
 write_def $flow_build/final.def
 

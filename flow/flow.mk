@@ -63,7 +63,7 @@ $(eval $(call stage_rule,floorplan,$(FLOW_BUILD)/synth.v,))
 $(eval $(call stage_rule,pdn,$(FLOW_BUILD)/floorplan.odb,))
 $(eval $(call stage_rule,taps,$(FLOW_BUILD)/pdn.odb,))
 $(eval $(call stage_rule,scan,$(FLOW_BUILD)/taps.odb,))
-$(eval $(call stage_rule,global_place,$(FLOW_BUILD)/scan.odb,flow/stitch.tcl))
+$(eval $(call stage_rule,global_place,$(FLOW_BUILD)/scan.odb,flow/spares.tcl flow/stitch.tcl flow/reports.tcl))
 $(eval $(call stage_rule,place,$(FLOW_BUILD)/global_place.odb,flow/reports.tcl))
 
 floorplan: $(FLOW_BUILD)/floorplan.odb

@@ -24,4 +24,5 @@ check_placement -verbose
 
 estimate_parasitics -placement
 stage_reports place
+check_spares place
 write_db $flow_build/place.odb

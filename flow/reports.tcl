@@ -301,3 +301,99 @@ proc clock_tree_report {stage} {
         error "clock_tree_report: $slow register clock pins over $clock_slew_limit ps at SS"
     }
 }
+
+# Spare cells against the plan that flow/spares.tcl wrote: none removed, resized,
+# moved or unfixed, inputs on their tie nets or ports, combinational outputs
+# open, and from the clock tree on every spare flop dont_touch and on a chain.
+proc spare_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc spare_chained_flops {} {
+    set block [ord::get_db_block]
+    set chained {}
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_in* [$bterm getName]]} continue
+        set net [$bterm getNet]
+        while {$net ne "NULL"} {
+            set flop ""
+            set frontier [list $net]
+            for {set depth 0} {$depth < 8 && $flop eq "" && [llength $frontier]} {incr depth} {
+                set next {}
+                foreach candidate $frontier {
+                    foreach iterm [$candidate getITerms] {
+                        if {![$iterm isInputSignal]} continue
+                        set inst [$iterm getInst]
+                        if {[[$iterm getMTerm] getName] eq "SI"} {
+                            set flop $inst
+                        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                            lappend next [[$inst findITerm Y] getNet]
+                        }
+                    }
+                }
+                set frontier [lsearch -all -inline -not -exact $next NULL]
+            }
+            if {$flop eq "" || [dict exists $chained [$flop getName]]} break
+            dict set chained [$flop getName] 1
+            set net [[$flop findITerm QN] getNet]
+        }
+    }
+    return $chained
+}
+
+proc check_spares {stage} {
+    global flow_build
+    set block [ord::get_db_block]
+    set tree_built [expr {$stage ni {global_place place}}]
+    if {$tree_built} { set chained [spare_chained_flops] }
+    set faults {}
+    set count 0
+    set channel [open $flow_build/spares.plan]
+    while {[gets $channel line] >= 0} {
+        lassign $line name master x y orient inputs
+        incr count
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend faults "$name removed"
+            continue
+        }
+        set flop [string match SDF* $master]
+        set tie [string match TIE* $master]
+        if {[[$inst getMaster] getName] ne $master} { lappend faults "$name resized to [[$inst getMaster] getName]" }
+        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} { lappend faults "$name moved" }
+        if {[$inst getPlacementStatus] ni {FIRM FIXED}} { lappend faults "$name is [$inst getPlacementStatus]" }
+        if {(!$flop || $tree_built) && ![$inst isDoNotTouch]} { lappend faults "$name is not dont_touch" }
+        foreach {pin net_name} $inputs {
+            set net [[$inst findITerm $pin] getNet]
+            if {$pin in {CLK SE}} {
+                set found [spare_port $net]
+            } else {
+                set found [expr {$net eq "NULL" ? "" : [$net getName]}]
+            }
+            if {$found ne $net_name} { lappend faults "$name/$pin on '$found', not $net_name" }
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || $flop} continue
+            set net [$iterm getNet]
+            if {$tie && ($net eq "NULL" || ![$net isDoNotTouch])} {
+                lappend faults "$name has no dont_touch tie net"
+            } elseif {!$tie && $net ne "NULL"} {
+                lappend faults "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+            }
+        }
+        if {$flop && $tree_built && ![dict exists $chained $name]} { lappend faults "$name is on no scan chain" }
+    }
+    close $channel
+    foreach fault [lrange $faults 0 19] { puts "check_spares: $fault" }
+    if {[llength $faults]} { error "check_spares $stage: [llength $faults] faults in $count spares" }
+    puts "check_spares $stage: $count spares as planned"
+}

@@ -197,12 +197,12 @@ dict for {chain order} $plan {
 }
 if {$stitched != $flop_count} { error "$stitched of $flop_count scan flops stitched again" }
 
-# Buffers left driving nothing
+# Buffers left driving nothing, spares aside
 set removed 0
 for {set pass 0} {$pass < 8} {incr pass} {
     set found 0
     foreach inst [$block getInsts] {
-        if {![is_buffer $inst] || [[$inst getMaster] isBlock]} continue
+        if {![is_buffer $inst] || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
         if {[[$inst findITerm A] getNet] eq "NULL"} continue

@@ -58,6 +58,7 @@ filler_placement $filler_cells
 check_placement -verbose
 global_connect
 
+check_spares route
 write_db $flow_build/route.odb
 write_def $flow_build/route.def
 puts "route: [drc_markers $flow_build/reports/route_drc.rpt] DRC markers left by the router"

@@ -76,6 +76,30 @@ set scan_excluded_masters {DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_SL}
 set place_density 0.62
 set tap_distance 25
 set slvt_share_max 0.25
+# Spare cells, made after global placement for metal-only changes
+# Clusters stand on a grid of columns by rows over the core, one more at the
+# placed cells of each control unit, and more wherever a row site would be
+# left beyond the reach (um, Euclidean from the site to a cluster's centre).
+# The planner samples every row at 1.08 um and keeps a
+# margin for that and for legalization. ASAP7 has no two-input mux, so AO22
+# stands in for it (with a spare inverter on the select).
+set spare_grid {7 5}
+set spare_reach 20
+set spare_reach_margin 0.6
+set spare_sample_step 1.08
+set spare_units {u_axil_slave u_control_registers u_status_registers u_loop_filter u_frame_timer u_sample_input}
+set spare_axil_units {u_axil_slave u_control_registers}
+set spare_gates {
+    inv2 INVx2_ASAP7_75t_L inv4 INVx4_ASAP7_75t_L buf2 BUFx2_ASAP7_75t_L buf4 BUFx4_ASAP7_75t_L
+    nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L and2 AND2x2_ASAP7_75t_L or2 OR2x2_ASAP7_75t_L
+    aoi21 AOI21x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L xnor2 XNOR2x1_ASAP7_75t_L
+    mux AO22x1_ASAP7_75t_L
+}
+set spare_flop_cell SDFHx1_ASAP7_75t_L
+set spare_cluster_flops 2
+set spare_unit_flops 2
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_cluster_rows 4
 
 # Cells the back end must not use
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *DFFASRHQN*}

@@ -132,9 +132,9 @@ dict for {index members} $plan {
         [expr {$index in $scan_axil_chains ? "axil_clk" : "clk"}]]
 }
 
-# Tie cells left driving nothing
+# Tie cells left driving nothing, spares aside
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set loads 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
