@@ -11,6 +11,7 @@ export FLOW_HOME
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 .PHONY: all ci ci-signoff bench mutants coverage early signoff own-checks check-m7 check-vt check-cases handoff-checks hold-census clean
+.PHONY: check-spares check-spares-bad
 
 all: final
 
@@ -48,12 +49,36 @@ check-m7:
 check-vt:
 	$(OPENROAD_PYTHON) scripts/check_vt_mix.py -- $(BUILD)/flow/final.odb
 
+# Spare cells by kind against the plan that the global placement stage wrote
+SPARE_DB ?= $(BUILD)/flow/final.odb
+SPARE_PLAN ?= $(BUILD)/flow/spares.plan
+SPARE_REPORT := $(OPENROAD_PYTHON) scripts/spare_report.py --
+SPARE_FAULTS := reach output tie clock chain
+SPARE_BAD := $(BUILD)/checks/spares
+
+check-spares:
+	$(SPARE_REPORT) $(SPARE_DB) --plan $(SPARE_PLAN)
+
+# One copy of the database for each planted fault. Each report must exit non-zero
+# with a FAIL line that names its fault.
+check-spares-bad:
+	@mkdir -p $(SPARE_BAD)
+	@for fault in $(SPARE_FAULTS); do \
+		$(OPENROAD_PYTHON) tests/cases/spare_faults.py -- $(SPARE_DB) $(SPARE_BAD)/$$fault.odb --fault $$fault \
+			> $(SPARE_BAD)/$$fault.plant.log 2>&1 || { cat $(SPARE_BAD)/$$fault.plant.log; exit 1; }; \
+		grep '^spare_faults:' $(SPARE_BAD)/$$fault.plant.log; \
+		if $(SPARE_REPORT) $(SPARE_BAD)/$$fault.odb > $(SPARE_BAD)/$$fault.log 2>&1; then \
+			echo "check-spares-bad $$fault: the report passed"; exit 1; fi; \
+		grep "^FAIL $$fault:" $(SPARE_BAD)/$$fault.log | head -3 || { echo "check-spares-bad $$fault: no FAIL $$fault line"; exit 1; }; \
+		echo "check-spares-bad $$fault: failed, as it must"; \
+	done
+
 # The hand-off views against each other, and eight of them in a row with their bad
 # inputs. They read build/views alone, so they need views from a routed database.
 handoff-checks: check-views check-views-bad top-check top-check-bad
 
-# Floorplan and scan targets, scan shift and four-state reset simulation on the routed design
-own-checks: check-m7 check-vt $(BUILD)/views/valleybrook.v
+# Floorplan, scan and spare targets, scan shift and four-state reset simulation on the routed design
+own-checks: check-m7 check-vt check-spares check-spares-bad $(BUILD)/views/valleybrook.v
 	$(MAKE) check-floorplan PLACED_ODB=$(BUILD)/flow/final.odb
 	$(MAKE) scan-sim SCAN_DB=$(BUILD)/flow/final.odb
 	$(MAKE) xprop SYNTH_NETLIST=$(BUILD)/views/valleybrook.v

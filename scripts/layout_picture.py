@@ -46,6 +46,7 @@ UNITS = [
     ("u_reset_sync_axil", (90, 90, 90), False),
 ]
 NEUTRAL = (205, 205, 205)
+SPARE = (0, 255, 255)
 BACKGROUND = (255, 255, 255)
 OUTLINE = (0, 0, 0)
 PIN_EDGE = (220, 0, 0)
@@ -148,9 +149,12 @@ def main():
     colours = {name: colour for name, colour, _ in UNITS}
     nodes = []
     macros = []
+    spares = []
     for instance in block.getInsts():
         master = instance.getMaster()
-        if master.isBlock():
+        if instance.getName().startswith("spare_"):
+            spares.append(instance)
+        elif master.isBlock():
             macros.append(instance)
             nodes.append(instance)
         elif master.getType() not in ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP"):
@@ -225,7 +229,7 @@ def main():
 
     # Legend size
     font_pixel = 70
-    entries = [(name, colour) for name, colour, _ in UNITS] + [("no unit", NEUTRAL)]
+    entries = [(name, colour) for name, colour, _ in UNITS] + [("spare cells", SPARE), ("no unit", NEUTRAL)]
     labels = [text_coverage(name, font_pixel) for name, _ in entries]
     text_height = max(label.shape[0] for label in labels)
     swatch = text_height
@@ -246,6 +250,11 @@ def main():
         counts[name] += 1
         left, top, right, bottom = pixel_box(instance.getBBox())
         pixels[top:bottom, left:right] = colours[name] if name else NEUTRAL
+
+    # Spare cells over the rest
+    for instance in spares:
+        left, top, right, bottom = pixel_box(instance.getBBox())
+        pixels[top:bottom, left:right] = SPARE
 
     # SRAMs as outlined boxes, pin edge in red
     for instance in macros:
@@ -286,6 +295,7 @@ def main():
     print("layout_picture: forward steps %s" % dict(forward_steps))
     for name, _, _ in UNITS:
         print("  %-20s %6d registers %6d cells %5.1f%%" % (name, registers[name], counts[name], 100.0 * counts[name] / cells))
+    print("  %-20s %6s %16d cells" % ("spare cells", "", len(spares)))
     print("  %-20s %6s %16d cells %5.1f%%" % ("no unit", "", counts[None], 100.0 * counts[None] / cells))
     print("layout_picture: %.1f s" % (time.time() - started))
 
