@@ -343,6 +343,72 @@ has only an inverted output, so a chain with an odd number of flops inverts its 
 The lengths come from the trace of the routed netlist of run 17 (``make scan-sim``).
 The 8 flops of the two reset synchronizers are in no chain.
 
+Spare cells
+-----------
+
+The block carries 731 spare cells in 43 clusters for later metal-only changes. Each
+cluster holds one gate of every kind in the table, one of the four hold delay cells in
+turn, two scan flops and a TIELO cell that ties every spare input low. The kit has no
+two-input mux, so an AO22x1 with a spare inverter on its select takes that place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In all
+   * - inverter, buffer
+     - INVx2, INVx4, BUFx2, BUFx4
+     - 43 each
+   * - two-input gates
+     - NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, XNOR2x1
+     - 43 each
+   * - and-or
+     - AOI21x1, OAI21x1, AO22x1 (for a mux)
+     - 43 each
+   * - hold delay
+     - HB1xp67, HB2xp67, HB3xp67, HB4xp67
+     - 11, 11, 11, 10
+   * - scan flop
+     - SDFHx1
+     - 86 (64 on ``clk``, 22 on ``axil_clk``)
+   * - tie
+     - TIELOx1
+     - 43
+
+Every cell is LVT (``_ASAP7_75t_L``). Together they take 96.2 um2, 1.2% of the
+placed cell area.
+
+The clusters stand on a grid of 7 columns by 5 rows over the core, 27.2 um by 27.0 um
+apart. A grid point that falls on an SRAM moves to the nearest free row site, or is
+dropped when none lies within 5 um. One more cluster sits at the median of the placed
+cells of each control unit (``u_axil_slave``, ``u_control_registers``,
+``u_status_registers``, ``u_loop_filter``, ``u_frame_timer``, ``u_sample_input``).
+Clusters are then added, some in the channels in front of the SRAM pins, until no row
+site is farther than 20 um from a cluster. The distance is taken in a straight line from
+the centre of the site to the mean centre of the cluster's cells. The farthest site is
+19.36 um from its nearest cluster.
+
+A spare is named ``spare_CLUSTER_KIND``, for example ``spare_c32_nand2`` on the grid
+or ``spare_loop_filter_flop1`` at a unit. The spares are legalized right after global
+placement and are FIRM from then on. The combinational spares, the tie cells and their
+tie nets are dont_touch from their creation, and the flops once the clock tree and the
+chains are built, because the tree builder has to reconnect their clock pins. The
+hold repair of the route and ECO stages frees the flops for its own run, since it must
+put delay cells in front of their scan inputs and refuses a dont_touch load. Every
+stage from global placement on holds them to the plan in ``build/flow/spares.plan``
+and stops if a spare was removed, resized or moved, or if one of its inputs left its
+tie net or its port. ``make check-spares`` reports them on the final database.
+
+Each spare flop has its D pin on the tie, SE on ``scan_en`` and CLK on an ungated
+clock. The 22 flops on ``axil_clk`` are those of the clusters of ``u_axil_slave`` and
+``u_control_registers`` and of the grid clusters nearest them, and the stitch puts
+them on chain 15 (284 flops). A flop that an ECO takes into use
+keeps its clock and its place on its chain, and only its D pin moves to the new logic.
+In shift it passes the chain as before, and in capture it takes the new D, so test
+patterns for the changed logic must be generated again. Its QN still drives the next
+flop's SI, so new loads of QN come on top of the chain.
+
 SRAM model
 ----------
 

@@ -151,7 +151,9 @@ Other targets:
 | `make coverage` | line and branch coverage of the bench |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow up to that stage; each stage reruns when its inputs' content changes |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC under `build/views/` |
-| `make own-checks` | reserved M7 tracks, SLVT share, floorplan and scan targets on the final database, scan shift through every chain of it, four-state reset simulation of the final netlist, and the hand-off checks |
+| `make own-checks` | reserved M7 tracks, SLVT share, spare cells, floorplan and scan targets on the final database, scan shift through every chain of it, four-state reset simulation of the final netlist, and the hand-off checks |
+| `make check-spares` | the spare cells of the final database (`SPARE_DB=` another) by kind and clock, their area, reach and connections, against the plan of the global placement stage |
+| `make check-spares-bad` | the spare report on five planted faults in copies of that database, each of which must fail |
 | `make check-views` | the views held to each other: outline, pins and layers of LEF and GDS, supply straps, pins clear of obstructions, reserved M7 tracks, Liberty and netlist pins |
 | `make top-check` | eight slices in a row from the views: reserved M7 tracks over the row, cascade setup and hold between neighbours at SS and FF, and the row timed flat from eight netlists with their SPEF, aligned and with 50 ps of neighbour skew |
 | `make check-views-bad`, `make top-check-bad` | the same checks on planted faults, each of which must fail |
