@@ -16,6 +16,11 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 set_dont_use $dont_use_cells
 
+# The scan flops may change size among those that the scan swap uses, which the
+# SDF* bar would otherwise forbid. In run 17 an SDFHx1 in the NCO bank drove
+# eight loads at 244 ps of slew and 167 ps of clock to QN on the worst path.
+unset_dont_use [lsort -unique [dict values $scan_master_map]]
+
 # Hold repair alone may use the kit's hold delay cells, which the *xp* bar keeps
 # from every other repair. HB4xp67 gives about twice the delay of BUFx2 at FF for
 # a fifth more area and a quarter of its leakage, so the repair takes it first.
@@ -27,12 +32,13 @@ set_dont_use $dont_use_cells
 # input. They are freed for the hold repair alone, which only puts delay cells
 # in front of their pins, and the stage's spare check follows.
 proc repair_hold {margin} {
-    global hold_cells hold_buffer_percent
+    global hold_cells hold_buffer_percent setup_margin
     set spare_flops [get_cells -quiet spare_*_flop*]
     if {[llength $spare_flops]} { unset_dont_touch $spare_flops }
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
     set_dont_use $hold_cells
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
     if {[llength $spare_flops]} { set_dont_touch $spare_flops }
 }
+

@@ -23,14 +23,14 @@ set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_violations [sta::max_slew_violation_count]
 
-# The ECO edits no clock net, so a register clock pin over the limit at SS
-# stops it. The tree stage holds the tree to the limit.
+# The ECO edits no clock net, so a register or SRAM clock pin over the limit
+# at SS stops it. The tree stage holds the tree to the limit.
 set slow_clock_pins [slow_clock_pins $clock_slew_limit]
 if {[llength $slow_clock_pins]} {
     foreach pin [lrange $slow_clock_pins 0 9] {
         puts [format "eco: clock pin %s at %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
     }
-    error "eco: [llength $slow_clock_pins] register clock pins over $clock_slew_limit ps at SS"
+    error "eco: [llength $slow_clock_pins] clock pins over $clock_slew_limit ps at SS"
 }
 puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew violations" \
     $setup_worst $hold_worst $slew_violations]
@@ -42,8 +42,10 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digit
 # once extracted (in run 16, 5,158 of 5,324 had over 60 ps at SS), and SLVT
 # leaks several times what LVT does. The two flavours share their layout but
 # the implant, so a swap needs no new routing. Cells with more than
-# vt_recovery_slack on every output go back to LVT, and swapped cells on a
-# path that then falls below the floor return to SLVT.
+# vt_recovery_slack on every output go back to LVT. Swapped cells on a path
+# that then falls below the floor, or that load one of its nets, return to
+# SLVT. A path already below the floor holds no candidate, so it keeps its
+# cells, and the stage stops only if the worst slack ends lower than it began.
 proc leakage_mw {} {
     tee -quiet -variable text {report_power -corner slow}
     foreach line [split $text \n] {
@@ -76,29 +78,36 @@ foreach inst [get_cells -hierarchical *] {
 # database), so timing is updated in full after each round.
 sta::find_timing_cmd 1
 
-set setup_floor [expr {min($setup_worst, $vt_recovery_floor)}]
-for {set round 1} {$round <= 6} {incr round} {
+proc return_to_slvt {name} {
+    upvar swapped swapped
+    if {![dict exists $swapped $name]} { return 0 }
+    replace_cell [get_cells $name] [dict get $swapped $name]
+    dict unset swapped $name
+    return 1
+}
+for {set round 1} {1} {incr round} {
     set returned 0
-    foreach path [find_timing_paths -path_delay max -slack_max $setup_floor -group_path_count 10000 -endpoint_path_count 1] {
-        foreach pin [get_property $path pins] {
-            set name [get_full_name [$pin instance]]
-            if {[dict exists $swapped $name]} {
-                replace_cell [get_cells $name] [dict get $swapped $name]
-                dict unset swapped $name
-                incr returned
+    foreach path [find_timing_paths -path_delay max -slack_max $vt_recovery_floor -group_path_count 10000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            incr returned [return_to_slvt [get_full_name [$pin instance]]]
+            foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==input"] {
+                incr returned [return_to_slvt [get_full_name [$load instance]]]
             }
         }
     }
     sta::find_timing_cmd 1
     puts "eco: Vt recovery round $round, $returned cells back to SLVT"
     if {!$returned} break
+    if {$round == 8} { error "eco: Vt recovery still returning cells after $round rounds" }
 }
 set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_after [sta::max_slew_violation_count]
-if {$setup_after < $setup_floor || $slew_after > $slew_violations} {
-    error [format "eco: Vt recovery left setup at %.1f ps against a floor of %.1f, %d slew violations" \
-        $setup_after $setup_floor $slew_after]
+set setup_bound [expr {min($setup_worst, $vt_recovery_floor)}]
+if {$setup_after < $setup_bound - 0.01 || $slew_after > $slew_violations} {
+    error [format "eco: Vt recovery left setup at %.2f ps against %.2f, %d slew violations" \
+        $setup_after $setup_bound $slew_after]
 }
 puts [format "eco: Vt recovery, %d of %d SLVT cells to LVT, leakage at SS %.3f to %.3f mW, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
     [dict size $swapped] $slvt_before $leakage_before [leakage_mw] $setup_worst $setup_after $hold_worst $hold_after]
@@ -106,7 +115,7 @@ set setup_worst $setup_after
 set hold_worst $hold_after
 
 # With nothing to mend, the routed database goes on as it is.
-if {$setup_worst >= 0 && $hold_worst >= $hold_aim && $slew_violations == 0} {
+if {$setup_worst >= $setup_margin && $hold_worst >= $hold_aim && $slew_violations == 0} {
     puts "eco: no violation, the routed database is final with its Vt swaps; 0 nets routed again"
     check_spares eco
     write_db $flow_build/final.odb
@@ -137,7 +146,7 @@ global_route -start_incremental
 # Long SRAM write data nets reached 0.37 ns of slew at SS once extracted, over
 # the 0.32 ns limit, so slew is repaired with a margin first.
 repair_design -slew_margin $eco_slew_margin
-if {$setup_worst < 0} {
+if {$setup_worst < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 repair_hold $eco_hold_margin

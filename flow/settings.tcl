@@ -127,7 +127,11 @@ set clock_leaf_span 60
 # Hold is repaired from global route on, on routed estimates. The tree stage
 # repaired it on placement estimates in run 16, and half of its 951 delay cells
 # were asked for by no check once extracted.
-set setup_margin 0
+# Setup is repaired to 20 ps at SS on estimates, the room that a metal-only
+# change needs. With no margin, every stage stopped within 1 ps of zero, and
+# the sign-off figure was whatever extraction then gave (+16.1 ps in run 16,
+# +8.1 ps in run 17, on the same NCO bank paths).
+set setup_margin 20
 set hold_buffer_percent 30
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # Hold aim at FF after extraction. The flow kept 5 ps for timing at a top until
@@ -143,11 +147,12 @@ set route_hold_margin $hold_aim
 # 10 ps asked for 1,137 hold buffers in run 11, whose route did not end clean.
 set eco_hold_margin [expr {$hold_aim + 1}]
 # Vt recovery in the ECO (ps at SS): candidates need this much setup slack on
-# every output and an output slew well inside the 320 ps limit, and no path may
-# fall below the floor, or below the routed worst slack where that is lower.
+# every output and an output slew well inside the 320 ps limit. No swap may
+# leave a path below the floor, which keeps room for a metal-only change: one
+# spare BUFx2 in a path (about 14 ps at SS) and its new wire.
 set vt_recovery_slack 40
 set vt_recovery_slew 150
-set vt_recovery_floor 10
+set vt_recovery_floor 20
 set eco_slew_margin 10
 
 # Routing
