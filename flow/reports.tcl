@@ -180,7 +180,10 @@ proc clock_reports {stage} {
 
 # Timing of a routed database from extracted parasitics, one SPEF read for each corner
 proc extracted_reports {stage} {
-    global flow_build platform_dir
+    global flow_build platform_dir via_resistance
+    foreach {layer ohms} $via_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $flow_build/$stage.spef

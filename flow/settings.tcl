@@ -157,6 +157,10 @@ set eco_slew_margin 10
 
 # Routing
 set route_layer_adjustment 0.25
+# Cut resistance (ohm) for extraction, the platform's values, as sign-off
+# takes them. The technology LEF gives none, so the flow's extraction took
+# every via at 0 ohm.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 # The router's markers stopped falling after the fourth pass in the first full
 # route, so later passes only cost time.
 set route_iterations 16
