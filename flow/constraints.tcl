@@ -16,10 +16,15 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 set_dont_use $dont_use_cells
 
-# The scan flops may change size among those that the scan swap uses, which the
-# SDF* bar would otherwise forbid. In run 17 an SDFHx1 in the NCO bank drove
-# eight loads at 244 ps of slew and 167 ps of clock to QN on the worst path.
-unset_dont_use [lsort -unique [dict values $scan_master_map]]
+# Once the tree is built, the scan flops may change size among those that the
+# scan swap uses, which the SDF* bar would otherwise forbid. In run 17 an
+# SDFHx1 in the NCO bank drove eight loads at 244 ps of slew and 167 ps of
+# clock to QN on the worst path. Before the tree the spare flops cannot be held
+# by dont_touch, which stops the tree builder and the buffering of their scan
+# inputs, so every scan flop keeps its size until then.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    unset_dont_use [lsort -unique [dict values $scan_master_map]]
+}
 
 # Hold repair alone may use the kit's hold delay cells, which the *xp* bar keeps
 # from every other repair. HB4xp67 gives about twice the delay of BUFx2 at FF for
