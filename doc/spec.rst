@@ -593,19 +593,30 @@ Clock tree, scan and threshold mix
 The tree is built from the ``clk`` pin at the north centre, with its wires taken at the
 M5 resistance. Clock gates sit next to the registers that they gate. The SRAM clock pins
 are left out of the tree builder, which would give them a tree of their own, and each gets
-a buffer on the register tree afterwards. The SRAM asks for 50 ps of hold and the flops
-that feed it give about 30 ps of clock to Q at FF, so that buffer hangs high enough in the
-tree for the SRAM to be clocked at least 20 ps (at SS) before the earliest of those flops.
-The writes into the SRAMs keep over 350 ps of setup slack, and the reads gain the lead. Registers at the ports lie within 5% of the period of the mean
-arrival. Flops and the clock tree are LVT. SLVT is used only where timing needs it and
-stays at or below 25% of the cells, counted on the final netlist. Once routed, every
-SLVT cell with 40 ps of setup slack at SS goes back to LVT, which has the same layout
-and leaks several times less.
+two buffers on the register tree afterwards: a tap beside a sink of a tree net and a
+driver beside the SRAM's clock pin, so the long wire is driven by the tap and not
+by the pin's own buffer. The SRAM asks for 50 ps of hold and the flops that feed it
+give about 30 ps of clock to Q at FF, so the tap hangs high enough in the tree for the
+SRAM to be clocked at least 20 ps (at SS) before the earliest of those flops. The writes
+into the SRAMs keep over 350 ps of setup slack, and the reads gain the lead. Registers
+at the ports lie within 5% of the period of the mean arrival. Flops and the clock tree
+are LVT. SLVT is used only where timing needs it and stays at or below 25% of the
+cells, counted on the final netlist.
 
-Every register clock pin must see at most 60 ps of slew at TT. The flow holds the tree
-to 60 ps at SS, which is about 6 ps stricter, and checks it at SS and TT after the tree,
-the route and the ECO. The tree builder sizes the leaves of a small gated net by load
-alone. Behind the sample input gate, for example, the antenna registers sit by the west
+Setup is repaired to 20 ps at SS at the tree stage, after global route and in the ECO,
+so the base keeps room for a metal-only change, which can neither size a cell nor swap
+its threshold. One spare BUFx2 put into a path costs about 14 ps at SS, and its new wire
+more. Hold repair may not take a path below that margin either. Once routed, every SLVT cell
+with 40 ps of setup slack at SS goes back to LVT, which has the same layout and leaks
+several times less. No swap may leave a path below 20 ps, so a swapped cell on a path
+that falls below it, or one that loads such a path, goes back to SLVT. The flow's
+extraction takes the platform's cut resistances, as sign-off's does.
+
+Every register and SRAM clock pin must see at most 60 ps of slew at TT. The flow holds
+the tree to 60 ps at SS, which is about 6 ps stricter, and checks it at SS and TT after
+the tree, the route and the ECO. Sign-off's clock check reads the register pins alone,
+so the figure for the SRAM pins on the signed-off database comes from the hold census.
+The tree builder sizes the leaves of a small gated net by load alone. Behind the sample input gate, for example, the antenna registers sit by the west
 edge pins and the data registers by the lanes, and one leaf spanned 80 um and gave
 73 ps at SS. So after the tree is built, a leaf whose worst pin reads over 50 ps at SS
 on placement estimates, or whose sinks spread over 60 um (width plus height), is cut in
