@@ -16,6 +16,7 @@ all: final
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # checks that run on every landing
 ci: ci-signoff early check-floorplan check-floorplan-bad check-cases xprop xprop-bad

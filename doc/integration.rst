@@ -343,6 +343,100 @@ has only an inverted output, so a chain with an odd number of flops inverts its 
 The lengths come from the trace of the routed netlist of run 17 (``make scan-sim``).
 The 8 flops of the two reset synchronizers are in no chain.
 
+Metal-only ECO
+--------------
+
+A late change to a signed-off slice is made in metal only, so that a top that has
+already placed the block keeps its cells, fill and masks up to M1. The change is a
+Tcl file in ``eco/`` that runs on a copy of the base's final database. It can only
+reconnect cells that are already placed, so every new gate comes from the spare cells
+(see the section on spare cells). A spare's inputs are tied to the TIELO cell of its
+cluster and its outputs are open until a change takes it. Spare flops sit on the scan
+chains like any other flop.
+
+``make metal-eco`` builds the trial change ``eco/trial_change.tcl`` into
+``build/eco_trial/``. ``ECO_NAME`` selects another change (``eco/NAME_change.tcl``,
+built into ``build/eco_NAME/``), and ``ECO_BASE`` the base's build folder
+(``build/flow`` by default). The first step copies the base's ``final.odb``,
+``eco.spef`` and ``synth.v`` into the ECO's folder, once, so the base build can move on
+while the ECO keeps its start. Delete the folder to start again from a new base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Writes
+   * - change
+     - ``eco/metal_eco.tcl`` with the change file
+     - ``start.def``, ``patched.odb``, ``patched.def``, ``touched_nets.txt``
+   * - route
+     - ``eco/route_touched.tcl``, a scratch session from ``patched.def``
+     - ``routed.def``
+   * - splice
+     - ``eco/splice_routes.tcl``, then ``scripts/check_metal_eco.py`` and the M7 track check
+     - ``final.odb``, ``final.def``
+   * - timing
+     - ``eco/metal_eco_reports.tcl``, then ``flow/clock_slew.tcl`` at SS and TT
+     - ``final.spef``, ``reports/``
+   * - layout
+     - ``flow/gds.py`` with the base's arguments
+     - ``final.gds``
+
+The change step times the base with its extracted parasitics at SS and FF, so a change
+can choose nets by slack. The trial looks for a spare BUFx2 or BUFx4 (``spare_*``) and
+the nearest net within 30 um whose every pin has 100 ps of setup slack at SS and 20 ps
+of hold slack at FF. It takes the spare's input off its tie and puts the spare between
+the net's driver and its nearest load. A base without spares (release 1.2) takes the
+development path instead: a buffer on such a net is bypassed, its loads move to its
+input net, and the freed buffer serves as the spare. Every net whose pins change, and
+every new net, is a touched net and loses its wires. The step stops if any cell was
+added, removed, resized or moved.
+
+Held nets
+~~~~~~~~~
+
+OpenROAD's detailed router rips up and reroutes the wires of neighbouring nets, clock
+trunks included, even when they are FIXED or dont_touch. The route step therefore
+reads the patched DEF into a scratch session and turns every net outside the change
+into a special net, with each of its segments, vias and patches as a special wire.
+Global and detailed routing then see only the touched nets, on M2 to M7, and take the
+held shapes as fixed metal. Clock nets keep their non-default spacing rule, unlike in
+the base flow's own ECO stage. The scratch DEF is only a carrier: the splice step
+copies the touched nets' new wires by name into ``patched.odb`` and writes the final
+database. ``scripts/check_metal_eco.py`` then compares ``start.def`` with
+``final.def`` and fails on any changed component, pin, supply or blockage, and on any
+net outside ``touched_nets.txt`` with a new wire or connection. ``make eco-check-bad``
+plants a moved filler and a shifted wire in a copy and expects both to be reported.
+
+Sign-off and hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+Each ECO is signed off with its own configuration, ``signoff/valleybrook_eco.toml``
+for the trial. It has the same limits, modes, macros and entries as the base, its
+files in the ECO's folder, and a ``[frozen]`` table that starts from the copied base
+database and keeps ``base_layers``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree``. ``make eco-signoff SIGNOFF_FLAGS=--record`` runs it and records its
+figures, and the hand-off views must then be written again from the ECO's database.
+The view rules still read ``build/flow/final.odb``, so that step is not yet part of
+``make``.
+
+A metal-only change may not touch a cell's Vt or size, any placement, the fill or the
+layers up to M1. A Vt swap or a resize changes the implant or the diffusion, so it is
+a full ECO through the base flow.
+
+Function changes
+~~~~~~~~~~~~~~~~
+
+When the function changes, the frozen RTL stays as it is and the change is a patch in
+``eco/`` that make applies to a copy of the RTL. The copy is synthesised, and the fan-in
+cones of the changed registers are copied from that netlist into the database as
+connections of spare cells. Register names are kept, so the equivalence check can
+match them, while gate and net names may differ. ``files.synth`` of the ECO's
+configuration then names the new netlist instead of the base's ``synth.v``, and the
+bench runs on the patched RTL. Logic that the change leaves without a load is
+disconnected, and its cells stay in place as new spares.
+
 SRAM model
 ----------
 

@@ -1,0 +1,77 @@
+# Metal-only ECO on the signed-off base, included by the top Makefile
+
+ECO_NAME ?= trial
+ECO_CHANGE ?= eco/$(ECO_NAME)_change.tcl
+ECO_BASE ?= $(FLOW_BUILD)
+ECO_BUILD := build/eco_$(ECO_NAME)
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_CONFIG ?= signoff/valleybrook_eco.toml
+ECO_THREADS ?= 4
+ECO_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit
+ECO_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+ECO_ENVIRONMENT = ECO_BUILD=$(ECO_BUILD) ECO_CHANGE=$(ECO_CHANGE) ECO_LEFS='$(ECO_LEFS)'
+
+.PHONY: metal-eco eco-check-bad eco-signoff
+
+# Start
+# The base's database, parasitics and netlist are copied once and never
+# refreshed, so the base build can change later. Delete the folder to restart
+# the ECO on a new base.
+$(ECO_BUILD)/start.odb:
+	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
+	cp $(ECO_BASE)/eco.spef $(ECO_BUILD)/start.spef
+	cp $(ECO_BASE)/synth.v $(ECO_BUILD)/synth.v
+	cp $(ECO_BASE)/final.odb $@
+
+# Connections changed and touched nets unrouted
+$(ECO_BUILD)/patched.odb: $(ECO_BUILD)/start.odb eco/metal_eco.tcl $(ECO_CHANGE) $(STAGE_COMMON)
+	$(ECO_ENVIRONMENT) $(ECO_OPENROAD) -log $(ECO_LOGS)/metal_eco.log eco/metal_eco.tcl
+
+# Touched nets routed in a scratch session from the DEF, every other net held
+$(ECO_BUILD)/routed.def: $(ECO_BUILD)/patched.odb eco/route_touched.tcl flow/settings.tcl
+	ECO_LEFS='$(ECO_LEFS)' ECO_PATCHED_DEF=$(ECO_BUILD)/patched.def ECO_TOUCHED=$(ECO_BUILD)/touched_nets.txt \
+	ECO_ROUTED_DEF=$@ \
+		$(ECO_OPENROAD) -log $(ECO_LOGS)/route_touched.log eco/route_touched.tcl
+
+# New wires spliced into the patched database, then held to the start
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/routed.def eco/splice_routes.tcl scripts/check_metal_eco.py
+	$(ECO_ENVIRONMENT) $(ECO_OPENROAD) -log $(ECO_LOGS)/splice_routes.log eco/splice_routes.tcl
+	python3 scripts/check_metal_eco.py --touched $(ECO_BUILD)/touched_nets.txt \
+		$(ECO_BUILD)/start.def $(ECO_BUILD)/final.def | tee $(ECO_BUILD)/reports/check_metal_eco.rpt
+	$(M7_CHECK) $@ | tee $(ECO_BUILD)/reports/final.m7.rpt
+
+$(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb eco/metal_eco_reports.tcl flow/reports.tcl
+	$(ECO_ENVIRONMENT) $(ECO_OPENROAD) -log $(ECO_LOGS)/reports.log eco/metal_eco_reports.tcl
+
+# Register clock pin slew at SS and TT, as after the base's own ECO
+$(ECO_BUILD)/reports/clock_slew.rpt: $(ECO_BUILD)/final.spef flow/clock_slew.tcl
+	for corner in slow typical; do \
+		CLOCK_SLEW_STAGE=eco CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_ODB=$(ECO_BUILD)/final.odb \
+		CLOCK_SLEW_SPEF=$(ECO_BUILD)/final.spef CLOCK_SLEW_REPORTS=$(ECO_BUILD)/reports \
+			$(ECO_OPENROAD) -log $(ECO_LOGS)/clock_slew_$$corner.log flow/clock_slew.tcl || exit 1; \
+	done
+	cat $(ECO_BUILD)/reports/eco.clock_slew_SS.rpt $(ECO_BUILD)/reports/eco.clock_slew_TT.rpt > $@
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(ECO_BUILD)/reports/clock_slew.rpt flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(ECO_BUILD)/final.def $(GDS_ARGUMENTS) --out $@ \
+		> $(ECO_LOGS)/gds.log 2>&1 || { cat $(ECO_LOGS)/gds.log; exit 1; }
+	@tail -1 $(ECO_LOGS)/gds.log
+
+metal-eco: $(ECO_BUILD)/final.gds
+
+# A filler moved by one site and a held net's wire shifted must both fail the check.
+eco-check-bad: $(ECO_BUILD)/final.odb
+	python3 tests/cases/metal_eco_faults.py $(ECO_BUILD)/final.def $(ECO_BUILD)/touched_nets.txt $(ECO_BUILD)/faulty.def
+	! python3 scripts/check_metal_eco.py --touched $(ECO_BUILD)/touched_nets.txt \
+		$(ECO_BUILD)/start.def $(ECO_BUILD)/faulty.def > $(ECO_BUILD)/reports/faulty.rpt
+	@cat $(ECO_BUILD)/reports/faulty.rpt
+	@grep -q '^FAIL cells changed: 1, FILLER' $(ECO_BUILD)/reports/faulty.rpt
+	@grep -q '^FAIL wires changed outside the change: 1, ' $(ECO_BUILD)/reports/faulty.rpt
+	@echo "check_metal_eco failed on the moved filler and the shifted wire, as it must"
+
+# SIGNOFF_FLAGS takes --record, as for the base.
+eco-signoff: metal-eco
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)

@@ -1,0 +1,94 @@
+# Routing of the touched nets alone, in a scratch session from the patched DEF
+
+source flow/settings.tcl
+set patched_def $::env(ECO_PATCHED_DEF)
+set touched_file $::env(ECO_TOUCHED)
+set routed_def $::env(ECO_ROUTED_DEF)
+
+foreach lef $::env(ECO_LEFS) { read_lef $lef }
+read_def $patched_def
+set block [ord::get_db_block]
+
+set touched {}
+set channel [open $touched_file]
+foreach name [split [read $channel] \n] {
+    if {$name eq ""} continue
+    if {[$block findNet $name] eq "NULL"} { error "route_touched: no net $name in $patched_def" }
+    dict set touched $name 1
+}
+close $channel
+if {![dict size $touched]} { error "route_touched: no touched nets in $touched_file" }
+
+# Held nets
+# The detailed router rips up and reroutes wires of other nets near the new
+# ones, clock trunks too, whatever their wire type or dont_touch says. Every
+# net outside the change therefore becomes a special net whose shapes are
+# special wires, which the router takes as fixed metal of that net. The
+# session reads the DEF, because the same edit on a database read from .odb
+# crashes OpenROAD.
+set held 0
+set held_shapes 0
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set special_wire [odb::dbSWire_create $net ROUTED]
+        set paths [odb::dbWirePathItr]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    set center [$shape getViaXY]
+                    odb::dbSBox_create $special_wire $via {*}$center NONE
+                } else {
+                    odb::dbSBox_create $special_wire [$shape getTechLayer] \
+                        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                }
+                incr held_shapes
+            }
+        }
+        # The path iterator passes over patch rectangles, so they are decoded
+        # here, with their offsets from the wire's raw data.
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_POINT} {
+                lassign [$decoder getPoint] x y
+            } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint_ext] x y
+            } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+                set index [$decoder getJunctionId]
+                lassign [lmap k {0 1 2 3} { $wire getData [expr {$index + $k}] }] x1 y1 x2 y2
+                odb::dbSBox_create $special_wire [$decoder getLayer] \
+                    [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+                incr held_shapes
+            }
+        }
+        odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    foreach iterm [$net getITerms] { $iterm setSpecial }
+    incr held
+}
+puts "route_touched: $held nets held with $held_shapes shapes, [dict size $touched] nets to route"
+
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $route_layer_adjustment
+global_route -verbose
+detailed_route -output_drc [file rootname $routed_def].drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+set markers 0
+set channel [open [file rootname $routed_def].drc.rpt]
+while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} { incr markers }
+}
+close $channel
+puts "route_touched: $markers DRC markers left by the router"
+if {$markers} { error "route_touched: the router left $markers markers" }
+
+write_def $routed_def
