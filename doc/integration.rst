@@ -401,8 +401,10 @@ trunks included, even when they are FIXED or dont_touch. The route step therefor
 reads the patched DEF into a scratch session and turns every net outside the change
 into a special net, with each of its segments, vias and patches as a special wire.
 Global and detailed routing then see only the touched nets, on M2 to M7, and take the
-held shapes as fixed metal. Clock nets keep their non-default spacing rule, unlike in
-the base flow's own ECO stage. The scratch DEF is only a carrier: the splice step
+held shapes as fixed metal. Clock nets keep their wires and their non-default rule,
+unlike in the base flow's own ECO stage. Note that a new wire keeps only the default
+spacing to a held clock wire, because a special net carries no non-default rule. The
+kit's deck does not know the rule either, so this is a margin and not a violation. The scratch DEF is only a carrier: the splice step
 copies the touched nets' new wires by name into ``patched.odb`` and writes the final
 database. ``scripts/check_metal_eco.py`` then compares ``start.def`` with
 ``final.def`` and fails on any changed component, pin, supply or blockage, and on any
