@@ -387,7 +387,7 @@ The change step times the base with its extracted parasitics at SS and FF, so a 
 can choose nets by slack. The trial looks for a spare BUFx2 or BUFx4 (``spare_*``) and
 the nearest net within 30 um whose every pin has 100 ps of setup slack at SS and 20 ps
 of hold slack at FF. It takes the spare's input off its tie and puts the spare between
-the net's driver and its nearest load. A base without spares (release 1.2) takes the
+the net's driver and its nearest load. A base without spares (releases 1.0 to 1.2) takes the
 development path instead: a buffer on such a net is bypassed, its loads move to its
 input net, and the freed buffer serves as the spare. Every net whose pins change, and
 every new net, is a touched net and loses its wires. The step stops if any cell was
