@@ -142,10 +142,17 @@ foreach pin [list [pin_name [lindex [plain_net $net] 0]] [pin_name $load]] {
     puts [format "trial_change: %s setup %.1f ps, hold %.1f ps" $pin \
         [get_property [get_pins $pin] slack_max] [get_property [get_pins $pin] slack_min]]
 }
-if {[$input getNet] ne "NULL"} {
-    puts "trial_change: [pin_name $input] taken off [[$input getNet] getName]"
+# A spare and its tie net are dont_touch from their creation, and the database
+# refuses to reconnect a dont_touch cell or net, so both are freed for the edit.
+set tie_net [$input getNet]
+set held [expr {$tie_net ne "NULL" && [$tie_net isDoNotTouch]}]
+$buffer setDoNotTouch 0
+if {$held} { $tie_net setDoNotTouch 0 }
+if {$tie_net ne "NULL"} {
+    puts "trial_change: [pin_name $input] taken off [$tie_net getName]"
     $input disconnect
 }
+if {$held} { $tie_net setDoNotTouch 1 }
 set output_net [$output getNet]
 if {$output_net eq "NULL"} {
     set output_net [odb::dbNet_create $block [$buffer getName]_out]
@@ -156,3 +163,4 @@ $load disconnect
 $load connect $output_net
 puts [format "trial_change: %s put into %s before %s, %.1f um away" \
     [$buffer getName] [$net getName] [pin_name $load] [distance $buffer [$load getInst]]]
+$buffer setDoNotTouch 1
