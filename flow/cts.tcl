@@ -324,7 +324,9 @@ foreach sram $srams {
 
     set name [string map {. _ \\ "" [ "" ] ""} [$sram getName]]
     set tap [odb::dbInst_create $block $sram_tap_master ${name}_clock_tap]
-    set tap_net [odb::dbNet_create $block ${name}_clock_tap]
+    # A net named like its driver made SPEF readers take its nodes for pins
+    # of that instance (STA-1652), and drop them.
+    set tap_net [odb::dbNet_create $block ${name}_clock_feed]
     set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_clock_buffer]
     set net [odb::dbNet_create $block ${name}_clock]
     $tap_net setSigType CLOCK
