@@ -154,3 +154,19 @@ only. Area is the standard-cell area without taps and memories.
      - 0
      - 0 (router), 0 (sign-off DRC)
      - 8,596
+   * - :doc:`18_tree_and_setup_trials`
+     - trials on run 17's netlist: SRAM clock tap and driver at the tree stage, setup margin of 20 ps, spare cells through the tree stage, Vt recovery floor on run 16's route
+     - +26.8 (tree stage, estimates)
+     - 0
+     - +2.1 (global route, FF)
+     - 0
+     - not routed
+     - 8,490 (tree stage)
+   * - :doc:`19_release_1_3_first_build`
+     - release 1.3 candidate: clean checkout of 3a2ef0b to GDS and views; the scan shift simulation and sign-off stopped on six SRAM clock tap nets named like their drivers
+     - +20.3 (sign-off)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - 8,685
