@@ -14,3 +14,18 @@ valleybrook,setup_slack_ns,0.020276
 valleybrook,synth_cells,57307
 valleybrook,timed_endpoints,32928
 valleybrook,wire_length_um,303893
+valleybrook_eco,bench_beam_rate_msps,983.04
+valleybrook_eco,bench_cascade_latency_cycles,4
+valleybrook_eco,bench_loop_latency_cycles,30
+valleybrook_eco,cell_area_um2,8684.64
+valleybrook_eco,core_area_um2,25660.8
+valleybrook_eco,die_area_um2,25866.1
+valleybrook_eco,excepted_endpoints,0
+valleybrook_eco,exceptions,4
+valleybrook_eco,hold_slack_ns,0.002951
+valleybrook_eco,period_ns,0.8138
+valleybrook_eco,power_mw,59.6151
+valleybrook_eco,setup_slack_ns,0.020276
+valleybrook_eco,synth_cells,57307
+valleybrook_eco,timed_endpoints,32928
+valleybrook_eco,wire_length_um,303894
