@@ -83,7 +83,7 @@ track, a 600 um gap in the cascade, a neighbour clocked 200 ps late in the flat 
 each of which must fail on its own fault.
 ``make own-checks`` runs all four.
 
-On the views of run 17 (release 1.2) both checks pass. The reserved track check over the row reads
+On the views of run 20 (release 1.3) both checks pass. The reserved track check over the row reads
 7,920 M7 obstructions (990 a slice) and finds none within 48 nm of any of the 8,370
 reserved tracks of the row.
 
@@ -145,7 +145,7 @@ source latency can move one slice against its neighbours while the hops are stil
 timed as synchronous paths. The row is timed once with the clocks aligned and once
 with every odd slice 50 ps late. In the skewed case the hop into a late slice loses 50
 ps of hold and the hop out of it 50 ps of setup, so both signs of the budget are
-timed. The worst slacks, from the views of run 17 (release 1.2), are:
+timed. The worst slacks, from the views of run 20 (release 1.3), are:
 
 .. list-table::
    :header-rows: 1
@@ -158,41 +158,41 @@ timed. The worst slacks, from the views of run 17 (release 1.2), are:
      - Hold across a hop
    * - SS
      - aligned
-     - +8.1 ps
-     - +10.1 ps
-     - +421.8 ps
-     - +127.9 ps
+     - +20.3 ps
+     - +4.2 ps
+     - +422.8 ps
+     - +125.9 ps
    * - SS
      - 50 ps skew
-     - +8.1 ps
-     - +10.1 ps
-     - +371.8 ps
-     - +77.9 ps
+     - +20.3 ps
+     - +4.2 ps
+     - +372.8 ps
+     - +75.9 ps
    * - FF
      - aligned
-     - +325.9 ps
+     - +332.7 ps
      - +3.0 ps
-     - +602.1 ps
-     - +63.3 ps
+     - +599.7 ps
+     - +56.0 ps
    * - FF
      - 50 ps skew
-     - +325.9 ps
+     - +332.7 ps
      - +3.0 ps
-     - +552.1 ps
-     - +13.3 ps
+     - +549.7 ps
+     - +6.0 ps
 
-Plan with the flat figures. At FF the flat hop holds 30.1 ps less than the views give
-(29.8 ps with the views of run 16). In the flat path of run 16 the launching slice's
+Plan with the flat figures. At FF the flat hop holds 29.7 ps less than the views give
+(30.1 ps with the views of run 17). In the flat path of run 16 the launching slice's
 tree reached the ``cas_out`` register at 157.3 ps, derated early, and the capturing
 slice's tree reached the ``cas_in`` register at 189.6 ps, derated late, and two
 slices' trees share no path that would take the difference back. With the full 50 ps
-of skew a hop keeps 13.3 ps of hold at FF. A neighbour clocked 200 ps late fails its
+of skew a hop keeps 6.0 ps of hold at FF (13.3 ps in release 1.2). A neighbour clocked 200 ps late fails its
 hop by 136.7 ps at FF, as ``make top-check-bad`` shows.
 
 A slice alone, timed with the same constraints, gives the same hold as inside the row,
-which is also the hold of the block's sign-off of run 17 (+10.1 ps at SS and +3.0 ps
+which is also the hold of the block's sign-off of run 20 (+4.2 ps at SS and +3.0 ps
 at FF). Flat minus alone is therefore 0.0 ps at SS and FF, as it was on the views of
-run 16, and none of the 128,952 endpoints compared loses hold in the row. The block's
+runs 16 and 17, and none of the 129,640 endpoints compared loses hold in the row. The block's
 flow aims at 2 ps of hold at FF for that reason, where it kept 5 ps for the top before. Each slice's clock enters as in the block's own
 timing, and the only nets that change are those of the cascade, whose endpoints are
 the hops themselves.
@@ -217,7 +217,7 @@ the top must deliver both clocks of a slice with the same latency.
 
 The insertion delay inside the slice, from its clock pin to its registers and SRAMs on
 the rising edge, is given by the Liberty views (``min_clock_tree_path`` and
-``max_clock_tree_path``, run 17):
+``max_clock_tree_path``, run 20):
 
 .. list-table::
    :header-rows: 1
@@ -228,15 +228,15 @@ the rising edge, is given by the Liberty views (``min_clock_tree_path`` and
      - FF min
      - FF max
    * - ``clk``
-     - 208.9 ps
-     - 301.7 ps
-     - 131.9 ps
-     - 182.4 ps
+     - 214.5 ps
+     - 310.4 ps
+     - 131.5 ps
+     - 189.9 ps
    * - ``axil_clk``
-     - 274.5 ps
-     - 304.9 ps
-     - 157.2 ps
-     - 174.9 ps
+     - 288.7 ps
+     - 323.7 ps
+     - 166.0 ps
+     - 183.4 ps
 
 The other arcs of the views already contain this delay, so the top balances its tree
 to the slices' clock pins. Every slice should see ``clk`` at the same time, and the top's
@@ -248,7 +248,7 @@ these values for a macro unless it is given ``-no_insertion_delay``.
 Note that OpenSTA, with ideal clocks at the top, takes the slice's max clock tree path
 off the launching slice and the min path off the capturing one. On the cascade this
 read both setup and hold 58 ps better at SS than the arcs give with the views of run
-08, whose two paths lay 58.3 ps apart; in run 17 they lie 92.8 ps apart, since the
+08, whose two paths lay 58.3 ps apart; in run 20 they lie 95.9 ps apart, since the
 SRAMs are now clocked from higher up the tree. The top check propagates the clocks
 over clock nets without parasitics instead.
 
@@ -296,20 +296,20 @@ fed at every M9 strap along its full length, because ``[power]`` in
    :header-rows: 1
 
    * - Rail
-     - Block drop (run 17)
+     - Block drop (run 20)
      - Left to the top
    * - VDD
-     - 6.81 mV (1.08%)
-     - 5.79 mV (0.92%)
+     - 6.82 mV (1.08%)
+     - 5.78 mV (0.92%)
    * - VSS
-     - 6.34 mV (1.01%)
-     - 6.26 mV (0.99%)
+     - 6.35 mV (1.01%)
+     - 6.25 mV (0.99%)
 
 The top's share includes the drop along the M9 straps themselves. The block figure
 holds every point of every strap at the supply, so a top that feeds each strap at a
 single point will use a good part of its share on the strap alone.
 
-The power of the slice at SS in the workload run is 59.3 mW (run 17). It includes
+The power of the slice at SS in the workload run is 59.6 mW (run 20). It includes
 38.8 mW for the six SRAMs, 20.8 mW from their Liberty view and the 3 mW each that the
 specification's limits add to every SRAM.
 
@@ -327,20 +327,21 @@ has only an inverted output, so a chain with an odd number of flops inverts its 
      - Clock
      - Flops each
      - Output
-   * - 0, 2, 5, 7 to 9, 12 to 14
+   * - 3, 5, 6, 8 to 13
      - ``clk``
-     - 502 to 512 (even)
+     - 504 to 520 (even)
      - not inverted
-   * - 1, 3, 4, 6, 10, 11
+   * - 0, 1, 2, 4, 7, 14
      - ``clk``
-     - 505, 501, 515, 503, 507, 507
+     - 509, 509, 509, 511, 513, 507
      - inverted
    * - 15
      - ``axil_clk``
-     - 262
+     - 284
      - not inverted
 
-The lengths come from the trace of the routed netlist of run 17 (``make scan-sim``).
+The lengths come from the trace of the routed netlist of run 20 (``make scan-sim``),
+and include the 86 spare flops.
 The 8 flops of the two reset synchronizers are in no chain.
 
 Spare cells

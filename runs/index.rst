@@ -170,3 +170,19 @@ only. Area is the standard-cell area without taps and memories.
      - 0
      - 0 (router), 0 (sign-off DRC)
      - 8,685
+   * - :doc:`20_release_1_3`
+     - release 1.3: clean checkout of 816635a to GDS, views, own checks and sign-off; spare cells, 20 ps setup margin, SRAM clock tap and driver; SIGNOFF PASS with ``--record`` and with ``--release``
+     - +20.3 (sign-off)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - 8,685
+   * - :doc:`21_metal_eco_trial`
+     - metal-only trial ECO on run 20's final database: one spare buffer into a net, every other net held; SIGNOFF PASS of its own configuration with ``--record``, ``[frozen]`` clean
+     - +20.3 (sign-off)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - 8,685

@@ -16,65 +16,81 @@ stand at the west corners and the weight banks on the north and south edges. The
 derotator (yellow) and the angle detector (green) lie at the west centre, the
 NCOs and loop filters (orange, teal) in the north-east, and the combiner lanes
 across the centre and the east half. Drawn by `scripts/layout_picture.py`
-(`make picture`) from run 17.
+(`make picture`) from run 20, with the spare cells in cyan.
 
 ## Status
 
-**Release 1.2, signed off.** Release 1.2 holds the clock tree to its slew at the
-tree stage, repairs hold on routed estimates, and times the row of eight slices
-flat, with the RTL and the testbench unchanged. Run 17 built it from a clean
-checkout of commit 06bbc44 with `build/` empty (`make signoff`, 8 flow threads,
-1 h 53 min with the sign-off run). The sign-off gave SIGNOFF PASS with `--record`
-(28 checks passed), whose figures are in `runs/signoff.csv` as of commit b68af86,
-and `signoff run signoff/valleybrook.toml --release` from that commit passed
-(29 checks). The record is `runs/17_release_1_2.rst`. `signoff/pending` is
-empty, and `signoff lock` passes with the locked testbench.
+**Release 1.3, signed off.** Release 1.3 makes the base ready for a later change in the
+metal layers alone: it carries 731 spare cells, keeps 20 ps of setup margin at SS,
+and holds the SRAM clock pins to the register pins' slew. The RTL and the testbench
+are unchanged. Run 20 built it from a clean checkout of commit 816635a with `build/`
+empty (`make signoff`, 8 flow threads, 2 h 26 min with the sign-off run). The
+sign-off gave SIGNOFF PASS with `--record` (28 checks passed), whose figures are in
+`runs/signoff.csv` as of commit 66a5044, and `signoff run signoff/valleybrook.toml
+--release` from that commit passed on the same build (29 checks). The record is `runs/20_release_1_3.rst`. `signoff/pending` is empty, and
+`signoff lock` passes with the locked testbench.
 
-Earlier releases stay buildable by commit: release 1.1 at 0378e27 (record
+A metal-only change was tried on this base (run 21, `runs/21_metal_eco_trial.rst`):
+one spare buffer put into a net with setup slack, with every other net held. Its own configuration, `signoff/valleybrook_eco.toml`, gave SIGNOFF PASS with
+`--record` (29 checks passed). Its `[frozen]` check found no cell added, removed,
+resized or moved, no change to the base layers, pins, pin order, outline or clock
+tree, and 3 nets rerouted, all three touched by the change.
+The trial is not a release.
+
+Earlier releases stay buildable by commit: release 1.2 at b68af86 (built from
+06bbc44, record `runs/17_release_1_2.rst`), release 1.1 at 0378e27 (record
 `runs/16_release_1_1.rst`) and release 1.0 at d9c0b2d (record
 `runs/13_release.rst`), each with `git checkout COMMIT && make signoff`.
 
-What release 1.2 changed in the flow:
+What release 1.3 changed in the flow:
 
-* After the tree is built, a clock leaf whose worst register pin reads over 50 ps
-  at SS, or whose sinks spread over 60 um, is cut in two, and the tree stage stops
-  over 60 ps. `flow/clock_slew.tcl` times every register clock pin at SS and TT
-  after the tree, the route and the ECO, and stops the flow over 60 ps. The ECO
-  stage edits no clock net.
-* Hold is repaired after global route and in the ECO, no longer at the tree stage,
-  to 2 ps at FF in place of 5 ps, since the flat row reads hold inside a slice
-  exactly as the slice alone.
-* The ECO swaps SLVT cells with 40 ps of setup slack back to LVT (5,128 cells,
-  leakage at SS down by 0.26 mW).
-* `make top-check` also times the row of eight netlists with their SPEF at SS and
-  FF, aligned and with 50 ps of neighbour skew, and `make hold-census` reports the
-  clock tree and the paths behind the delay cells ahead of inverters.
+* Spare cells: 731 in 43 clusters (inverters, buffers, NAND2, NOR2, AND2, OR2,
+  AOI21, OAI21, XOR2, XNOR2, AO22 for a mux, the four hold delay cells, 86 scan
+  flops and a tie cell each), created after global placement and held by name,
+  placement status and dont_touch through every later stage. The spare flops are
+  sinks of the clock tree (64 on `clk`, 22 on `axil_clk`) and sit on the scan chains.
+  The integration notes give the plan and the metal-only ECO procedure.
+* Setup is repaired to 20 ps at SS at the tree stage, after global route and in the
+  ECO, hold repair may not take a path below it, and the Vt recovery has a fixed
+  floor of 20 ps. In runs 16 and 17 every stage repaired to 0 ps, and sign-off's
+  figure followed the clock arrival on one NCO bank path (run 18).
+* Each SRAM clock has a tap on the tree and a driver beside its pin, and the tree
+  report, `flow/clock_slew.tcl` and the ECO read the SRAM clock pins too.
+* The flow's extraction takes the platform's cut resistances, as sign-off's does, and
+  the ECO stage's figures now equal sign-off's on the same database (setup +20.3
+  against +20.28 ps at SS, hold +3.0 against +2.95 ps at FF, run 19). Run 17's
+  -2.3 ps was the ECO's figure before its own repair, not a figure of the final
+  database.
+* `make metal-eco` and `make eco-signoff` build and sign off a metal-only change
+  with its own configuration, `signoff/valleybrook_eco.toml`.
 
-| Figure (sign-off unless noted) | Release 1.0 (run 13) | Release 1.1 (run 16) | Release 1.2 (run 17) |
+| Figure (sign-off unless noted) | Release 1.1 (run 16) | Release 1.2 (run 17) | Release 1.3 (run 20) |
 | --- | --- | --- | --- |
-| Register clock pin slew, TT | 54.4 ps | 45.6 ps | 31.9 ps |
-| Register clock skew | 45.8 ps | 48.3 ps | 49.7 ps |
-| Insertion delay `clk`, SS / FF (census) | not measured | 256.9-305.2 / 153.4-183.2 ps | 257.2-306.9 / 154.3-183.6 ps |
-| Clock power, SS, workload run | not recorded | 4.02 mW | 3.96 mW |
-| Hold delay cells and buffers (flow) | 5,316 | 1,184 | 1,026 |
-| Of them asked for by no check (census) | 2,523 | 609 | 489 |
-| Power, SS, workload run | 60.8 mW | 60.0 mW | 59.3 mW |
-| Setup slack, SS | +24.5 ps | +16.1 ps | +8.1 ps |
-| Hold slack, SS / TT / FF | +7.9 / +9.1 / +5.6 ps | +15.7 / +11.7 / +6.1 ps | +10.1 / +5.9 / +3.0 ps |
-| Flat row, worst setup / hold at SS | not run | not run | +8.1 / +10.1 ps |
-| Flat row, worst setup / hold at FF | not run | not run | +325.9 / +3.0 ps |
-| Placed cells; wire | 62,928; 296.2 mm | 58,614; 300.6 mm | 58,459; 299.5 mm |
+| Setup slack, SS | +16.1 ps | +8.1 ps | +20.3 ps |
+| Hold slack, SS / TT / FF | +15.7 / +11.7 / +6.1 ps | +10.1 / +5.9 / +3.0 ps | +4.2 / +6.0 / +3.0 ps |
+| Register clock pin slew, TT | 45.6 ps | 31.9 ps | 37.7 ps |
+| SRAM clock pin slew, TT (census) | 64.3 ps | 66.3 ps | 25.7 ps |
+| Register clock skew | 48.3 ps | 49.7 ps | 53.1 ps |
+| Port register skew (limit 30 ps) | 18.3 ps | 18.9 ps | 28.9 ps |
+| Power, SS, workload run (target at most 59.8 mW) | 60.0 mW | 59.3 mW | 59.6 mW |
+| Hold delay cells and buffers in use (flow) | 1,184 | 1,026 | 871 |
+| Of them asked for by no check (census) | 609 | 489 | 322 |
+| Spare cells (scan flops), area | none | none | 731 (86), 96.2 um2 |
+| Farthest row site from a spare cluster (target 20 um) | none | none | 19.36 um |
+| SLVT share | not recorded | 0.8% | 0.8% |
+| Placed cells; wire | 58,614; 300.6 mm | 58,459; 299.5 mm | 59,070; 303.9 mm |
 
-Missed targets of release 1.2, after three attempts:
+Missed targets of release 1.2, kept as listed:
 
-* At most 800 hold delay cells: 1,026 reached. Fewer than 200 asked for by no check
-  once extracted: 489. Repair at the tree stage to 5 ps (run 16), at global route to
-  7 ps and to 3 ps (trials), and at global route to 2 ps (run 17) gave 1,184, 1,164,
-  990 and 1,026. About 260 cells serve port inputs, whose minimum input delay is 0 ps
-  at the port registers, and about 450 sit between a flop's inverted output and one
-  inverter ahead of a D pin or an SRAM write input. One HB4xp67 gives about 32 ps at
-  FF, so a path a few ps short gets far more than it needs. The record gives the
-  details.
+* At most 800 hold delay cells: 1,026 reached in 1.2. Fewer than 200 asked for by
+  no check once extracted: 489. Repair at the tree stage to 5 ps (run 16), at global
+  route to 7 ps and to 3 ps (trials), and at global route to 2 ps (run 17) gave 1,184,
+  1,164, 990 and 1,026. About 260 cells serve port inputs, whose minimum input delay
+  is 0 ps at the port registers, and about 450 sit between a flop's inverted output
+  and one inverter ahead of a D pin or an SRAM write input. One HB4xp67 gives about
+  32 ps at FF, so a path a few ps short gets far more than it needs. Release 1.3 has
+  871 hold delay cells and buffers in use, of which the census finds 322 asked for by
+  no check, so both targets are still missed.
 
 Open, and not part of the sign-off:
 
@@ -83,14 +99,20 @@ Open, and not part of the sign-off:
 * Paths through the SRAMs rest on their typical-only timing view, with a 10%
   derate, and the SRAM power on the 3 mW that the limits add to the Liberty
   figure, so the power and the drop count the SRAMs about twice.
-* The SRAM clock pins are not held to the 60 ps of the register clock pins. One
-  reads 66.3 ps at TT (census, run 17).
+* Sign-off's clock check reads the register clock pins alone. The SRAM clock pin
+  figure comes from the hold census of the sign-off database.
 * The flat row leaves the block's other ports open, and its hop wires are
   estimates, not routes.
 * The ECO stage's retry on a pin without an access point (DRT-1231) has not
-  occurred in runs 12 to 17, so it has not run on this design since it changed.
-* Setup at SS is 8.0 ps below release 1.1's, still met. The worst path is in the
-  NCO bank, as before.
+  occurred in runs 12 to 20, so it has not run on this design since it changed.
+* The base flow's ECO stage still takes the spacing rule off the clock nets before it
+  routes. The metal-only stage keeps it, but a new wire keeps only default spacing
+  to a held clock wire.
+* Port register skew reads 28.9 ps against its 30 ps limit (18.9 ps in 1.2), and the
+  hop hold at FF with 50 ps of neighbour skew +6.0 ps (+13.3 ps in 1.2). Both pass.
+  The cause of the skew rise was not traced beyond the tree stage with spares.
+* Run 17's routed database was not rebuilt for the side-by-side paths of run 18, so
+  the setup loss of 1.2 rests on its tree stage and on run 16's sign-off paths.
 
 The RTL was frozen as of commit 5979dfb and changed once after it, so that
 synthesis keeps the register names that the sign-off check pairs. The outline
@@ -99,35 +121,35 @@ is the one the specification derives (die 190.080 x 136.080 um, core 190.080 x
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Clock `clk` | 813.8 ps (1.2288 GHz), SS, 5% OCV, 25 ps setup uncertainty | setup slack +8.1 ps (SS, functional) | sign-off, run 17 |
-| Clock `axil_clk` | 1,627.6 ps (clk/2) | met in both modes | sign-off, run 17 |
-| Hold | met at SS, TT and FF, 8 ps uncertainty | SS +10.1 ps, TT +5.9 ps, FF +3.0 ps (the flow aims at +2 ps at FF) | sign-off, run 17 |
-| Slew | at most 0.32 ns | no pin over | sign-off `electrical`, run 17 |
-| Clock pin slew | at most 60 ps at TT | 31.9 ps | sign-off `clocks`, run 17 |
-| Port budgets | sample stream 330 ps, cascade 370 ps, AXI4-Lite 810 ps | SDC checked, paths met | sign-off, run 17 |
-| Port registers | within 5% of the period (40.7 ps) of the mean arrival | 18.9 ps | sign-off `clocks`, run 17 |
+| Clock `clk` | 813.8 ps (1.2288 GHz), SS, 5% OCV, 25 ps setup uncertainty; at least +16 ps kept for a metal-only change | setup slack +20.3 ps (SS, functional and shift) | sign-off, run 20 |
+| Clock `axil_clk` | 1,627.6 ps (clk/2) | met in both modes | sign-off, run 20 |
+| Hold | met at SS, TT and FF, 8 ps uncertainty | SS +4.2 ps, TT +6.0 ps, FF +3.0 ps (the flow aims at +2 ps at FF) | sign-off, run 20 |
+| Slew | at most 0.32 ns | no pin over | sign-off `electrical`, run 20 |
+| Clock pin slew | at most 60 ps at TT, registers and SRAMs | registers 37.7 ps (sign-off `clocks`); SRAMs 25.7 ps (census) | run 20 |
+| Port budgets | sample stream 330 ps, cascade 370 ps, AXI4-Lite 810 ps | SDC checked, paths met | sign-off, run 20 |
+| Port registers | within 5% of the period (40.7 ps) of the mean arrival | 28.9 ps | sign-off `clocks`, run 20 |
 | Loop update | at most 30 cycles | 30 cycles | bench `test=workload` |
 | Cascade in to out | at most 4 cycles | 4 cycles | bench `test=workload` |
 | Beam rate | 8 beams at 122.88 MS/s (983.04 MS/s) | 983.04 MS/s | bench `test=workload` |
-| Cells | about 52,000 | 57,307 synthesized, 58,459 placed with scan, tree and buffers | sign-off `size`, run 17 |
-| Outline | 1.4 to 1 at 46% starting utilization | 1.397, 46.1% | `check_floorplan`, run 17 |
-| Pin edges | stream and cascade in west, cascade out east, AXI4-Lite north | passed | `check_floorplan`, run 17 |
-| Signal layers | M1 to M7, M8 and M9 for supplies | passed | sign-off `routing`, run 17 |
-| Reserved M7 tracks | no shape within 48 nm of every third track | passed, 990 tracks | `check_m7_tracks`, run 17 |
-| SLVT share | at most 25% of cells | 0.8% | `check_vt_mix`, run 17 |
-| Static IR drop | within 2% per rail, SRAMs at 3 mW | 1.08% VDD, 1.01% VSS, at 59.3 mW | sign-off `ir`, run 17 |
-| DRC and LVS | no class of error beyond a stock block's | passed, no router or deck marker | sign-off, run 17 |
-| Coverage | 90% of lines and branches | 99.8% lines, 98.6% branches | sign-off `coverage`, run 17 |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off `mutants`, run 17 |
-| Scan | full scan, chains of at most 600 | 16 chains (501 to 515 flops, 262 on `axil_clk`), shift simulated | `make scan-sim`, run 17 |
-| Reset | no control output unknown after reset | passed on the routed netlist | `make xprop`, run 17 |
-| Eight slices in a row | reserved tracks clear, cascade met at SS and FF | passed; from the views hold +181.5 ps SS, +93.4 ps FF | `make top-check`, run 17 |
-| Row timed flat | setup and hold met at SS and FF on every path, 50 ps neighbour skew | worst setup +8.1 ps SS, worst hold +3.0 ps FF (inside a slice), hop hold +13.3 ps FF with the skew | `make top-check`, run 17 |
+| Cells | about 52,000 | 57,307 synthesized, 59,070 placed with scan, tree, buffers and 731 spares | sign-off `size`, run 20 |
+| Outline | 1.4 to 1 at 46% starting utilization | 1.397, 46.1% | `check_floorplan`, run 20 |
+| Pin edges | stream and cascade in west, cascade out east, AXI4-Lite north | passed | `check_floorplan`, run 20 |
+| Signal layers | M1 to M7, M8 and M9 for supplies | passed | sign-off `routing`, run 20 |
+| Reserved M7 tracks | no shape within 48 nm of every third track | passed, 990 tracks | `check_m7_tracks`, run 20 |
+| SLVT share | at most 25% of cells | 0.8% | `check_vt_mix`, run 20 |
+| Static IR drop | within 2% per rail, SRAMs at 3 mW | 1.08% VDD, 1.01% VSS, at 59.6 mW | sign-off `ir`, run 20 |
+| DRC and LVS | no class of error beyond a stock block's | passed, no router or deck marker | sign-off, run 20 |
+| Coverage | 90% of lines and branches | 99.8% lines, 98.6% branches | sign-off `coverage`, run 20 |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off `mutants`, run 20 |
+| Scan | full scan, chains of at most 600 | 16 chains (504 to 520 flops, 284 on `axil_clk`, spare flops included), shift simulated | `make scan-sim`, run 20 |
+| Reset | no control output unknown after reset | passed on the routed netlist | `make xprop`, run 20 |
+| Eight slices in a row | reserved tracks clear, cascade met at SS and FF | passed; from the views hold +177.2 ps SS, +85.7 ps FF | `make top-check`, run 20 |
+| Row timed flat | setup and hold met at SS and FF on every path, 50 ps neighbour skew | worst setup +20.3 ps SS, worst hold +3.0 ps FF (inside a slice), hop hold +6.0 ps FF with the skew | `make top-check`, run 20 |
 
 Slack, drop and power come from the sign-off command on the routed, extracted
 database. Figures through the SRAMs rest on their typical-only timing view and
-are estimates. Every figure in the table comes from run 17 (the clean build of
-commit 06bbc44), and the bench rows from the sign-off command in that run.
+are estimates. Every figure in the table comes from run 20 (the clean build of
+commit 816635a), and the bench rows from the sign-off command in that run.
 
 ## Running it
 
@@ -140,7 +162,7 @@ bench runs, coverage and mutants, synthesizes and places the block, holds the
 placed database to its constraints with `signoff run --early`, runs the floorplan
 and scan check (and its planted faults), the four-state reset simulation (and its
 planted fault), and the project's own checks on their bad inputs. Through `.ci/run` on a clean clone,
-with 12 threads, it took 19 minutes at commit 9201d4b.
+with 12 threads, it took 19 minutes at commit 23441a0.
 
 Other targets:
 
@@ -161,10 +183,14 @@ Other targets:
 | `make picture` | the layout picture above, from the final database |
 | `make hold-census` | the hold buffers and delay cells of the final database by load, by the check that asks for them and by the endpoint behind an inverter, the skew between scan neighbours, their power, and the clock tree with its insertion delay, skew, slew, cells and power (after a full sign-off run) |
 | `make hold-census-bad` | the census on planted bad inputs, each of which must fail |
+| `make metal-eco` | a metal-only change (`ECO_NAME`, default `trial`, from `eco/NAME_change.tcl`) on a copy of the final database (`ECO_BASE`, default `build/flow`), routed with every other net held, into `build/eco_NAME/` |
+| `make eco-signoff` | that change's sign-off with its own configuration (`signoff/valleybrook_eco.toml` for the trial) |
+| `make eco-check-bad` | the metal-only check on a moved filler and a shifted held wire, each of which must fail |
 
 `build/` may be a link to a folder elsewhere. Nothing under it is committed. From an empty
 `build/`, `make signoff` ran the flow, the views, the own checks and the sign-off run
-in 1 h 53 min on 8 flow threads (run 17). The sign-off run itself takes about 10 minutes on 14 threads. `SIGNOFF_FLAGS` takes `--record` or
+in 2 h 26 min on 8 flow threads (run 20, with other work on the machine). The sign-off run itself
+takes about 15 minutes on 8 threads. `SIGNOFF_FLAGS` takes `--record` or
 `--release`, not both: the sign-off command refuses a release that writes its own
 record.
 
@@ -188,5 +214,6 @@ Python 3.
 | `scripts/` | the project's own checks and small tools |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
+| `eco/` | the metal-only ECO stage and the trial change |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | test benches of the own checks, and their cases |
