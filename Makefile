@@ -53,22 +53,26 @@ check-vt:
 # Spare cells by kind against the plan that the global placement stage wrote
 SPARE_DB ?= $(BUILD)/flow/final.odb
 SPARE_PLAN ?= $(BUILD)/flow/spares.plan
+# SPARE_CHANGE names the change file of a metal-only change, whose spares are then
+# held to the nets that it names.
+SPARE_CHANGE ?=
 SPARE_REPORT := $(OPENROAD_PYTHON) scripts/spare_report.py --
-SPARE_FAULTS := reach output tie clock chain
+SPARE_USE := $(if $(SPARE_CHANGE),--change $(SPARE_CHANGE))
+SPARE_FAULTS := reach output tie clock chain $(if $(SPARE_CHANGE),used)
 SPARE_BAD := $(BUILD)/checks/spares
 
 check-spares:
-	$(SPARE_REPORT) $(SPARE_DB) --plan $(SPARE_PLAN)
+	$(SPARE_REPORT) $(SPARE_DB) --plan $(SPARE_PLAN) $(SPARE_USE)
 
 # One copy of the database for each planted fault. Each report must exit non-zero
 # with a FAIL line that names its fault.
 check-spares-bad:
 	@mkdir -p $(SPARE_BAD)
 	@for fault in $(SPARE_FAULTS); do \
-		$(OPENROAD_PYTHON) tests/cases/spare_faults.py -- $(SPARE_DB) $(SPARE_BAD)/$$fault.odb --fault $$fault \
+		$(OPENROAD_PYTHON) tests/cases/spare_faults.py -- $(SPARE_DB) $(SPARE_BAD)/$$fault.odb --fault $$fault $(SPARE_USE) \
 			> $(SPARE_BAD)/$$fault.plant.log 2>&1 || { cat $(SPARE_BAD)/$$fault.plant.log; exit 1; }; \
 		grep '^spare_faults:' $(SPARE_BAD)/$$fault.plant.log; \
-		if $(SPARE_REPORT) $(SPARE_BAD)/$$fault.odb > $(SPARE_BAD)/$$fault.log 2>&1; then \
+		if $(SPARE_REPORT) $(SPARE_BAD)/$$fault.odb $(SPARE_USE) > $(SPARE_BAD)/$$fault.log 2>&1; then \
 			echo "check-spares-bad $$fault: the report passed"; exit 1; fi; \
 		grep "^FAIL $$fault:" $(SPARE_BAD)/$$fault.log | head -3 || { echo "check-spares-bad $$fault: no FAIL $$fault line"; exit 1; }; \
 		echo "check-spares-bad $$fault: failed, as it must"; \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Spare cells of a database: kinds, area, flops by clock, reach, and their connections
-#   openroad -python -exit scripts/spare_report.py -- DATABASE.odb [--plan spares.plan]
+#   openroad -python -exit scripts/spare_report.py -- DATABASE.odb [--plan spares.plan] [--change change.txt]
 
 import argparse
 import collections
@@ -32,6 +32,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description="spare cell report")
     parser.add_argument("database")
     parser.add_argument("--plan", help="plan written by the spares script, to count against")
+    parser.add_argument("--change", help="change file naming the spares that a metal-only change uses")
     return parser.parse_args(argv)
 
 
@@ -41,6 +42,49 @@ def is_spare(instance):
 
 def cluster_of(instance):
     return instance.getName().rsplit("_", 1)[0]
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_change(path, block):
+    """Used spares from a change file: name to (master, role, {pin: net})."""
+    if not os.path.isfile(path):
+        print("FAIL change: no file %s" % path)
+        sys.exit(1)
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            where = "%s line %d" % (path, number)
+            if len(fields) < 4 or "=" in fields[2] or any(field.count("=") != 1 for field in fields[3:]):
+                fail("change", "%s is not SPARE MASTER ROLE PIN=NET ...: %s" % (where, line.strip()))
+                continue
+            name, master, role = fields[:3]
+            pins = {}
+            for field in fields[3:]:
+                pin, net = field.split("=")
+                if pin in pins or not pin or not net:
+                    fail("change", "%s names pin %s twice or without a net" % (where, pin))
+                pins[pin] = net
+            instance = block.findInst(name)
+            if instance is None or not is_spare(instance):
+                fail("change", "%s names %s, which is no spare cell of the database" % (where, name))
+                continue
+            if instance.getMaster().getName() != master:
+                fail("change", "%s gives %s as %s, the database has %s" % (where, name, master, instance.getMaster().getName()))
+            for pin in pins:
+                if instance.findITerm(pin) is None:
+                    fail("change", "%s names pin %s, which %s has not" % (where, pin, master))
+            if name in used:
+                fail("change", "%s names %s a second time" % (where, name))
+            used[name] = (master, role, pins)
+    if not used:
+        fail("change", "%s names no spare" % path)
+    return used
 
 
 def driver_of(net):
@@ -127,6 +171,22 @@ def site_reach(block, centres):
     return worst, sites
 
 
+def report_use(spares, used, path):
+    cells = collections.Counter()
+    roles = collections.defaultdict(list)
+    for instance in spares:
+        cluster = cluster_of(instance)
+        cells[cluster] += 1
+        if instance.getName() in used:
+            roles[cluster].append("%s (%s)" % (instance.getName()[len(cluster) + 1:], used[instance.getName()][1]))
+    print("spare_report: %d used and %d free spares, used as %s names them" % (len(used), len(spares) - len(used), path))
+    print("  %-26s %5s %5s %5s  %s" % ("cluster", "cells", "used", "free", "used as"))
+    for cluster in sorted(cells):
+        line = "  %-26s %5d %5d %5d  %s" % (cluster, cells[cluster], len(roles[cluster]), cells[cluster] - len(roles[cluster]),
+                                            ", ".join(sorted(roles[cluster])))
+        print(line.rstrip())
+
+
 def main():
     arguments = parse_arguments()
     if not os.path.isfile(arguments.database):
@@ -143,17 +203,25 @@ def main():
     if not spares:
         print("FAIL count: no spare cell in %s" % arguments.database)
         sys.exit(1)
+    used = read_change(arguments.change, block) if arguments.change else {}
 
     # Kinds and area
     masters = collections.Counter()
     areas = collections.Counter()
+    taken = collections.Counter()
     for instance in spares:
         master = instance.getMaster()
         masters[master.getName()] += 1
         areas[master.getName()] += master.getWidth() * master.getHeight() / dbu / dbu
+        taken[master.getName()] += instance.getName() in used
     print("spare_report: %s" % arguments.database)
+    if used:
+        print("  %-22s %5s %5s %5s  %11s" % ("kind", "cells", "used", "free", "area"))
     for name in sorted(masters):
-        print("  %-22s %4d  %7.2f um2" % (name, masters[name], areas[name]))
+        if used:
+            print("  %-22s %5d %5d %5d  %7.2f um2" % (name, masters[name], taken[name], masters[name] - taken[name], areas[name]))
+        else:
+            print("  %-22s %4d  %7.2f um2" % (name, masters[name], areas[name]))
     print("spare_report: %d spare cells, %.1f um2" % (len(spares), sum(areas.values())))
     if not COUNT_RANGE[0] <= len(spares) <= COUNT_RANGE[1]:
         fail("count", "%d spare cells, outside %d to %d" % (len(spares), *COUNT_RANGE))
@@ -178,6 +246,15 @@ def main():
     for instance in spares:
         name = instance.getName()
         master_name = instance.getMaster().getName()
+        listed = used[name][2] if name in used else {}
+        for pin in sorted(listed):
+            iterm = instance.findITerm(pin)
+            net = iterm.getNet() if iterm is not None else None
+            if iterm is None:
+                continue
+            if net is None or plain(net.getName()) != plain(listed[pin]):
+                fail("used", "%s/%s is on %s, not on %s as the change names"
+                     % (name, pin, net.getName() if net else "no net", listed[pin]))
         if master_name.startswith("TIE"):
             continue
         flop = master_name.startswith("SDF")
@@ -186,6 +263,8 @@ def main():
             net = iterm.getNet()
             pin = iterm.getMTerm().getName()
             if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                continue
+            if pin in listed:
                 continue
             if iterm.isOutputSignal():
                 if not flop and net is not None and (net.getITermCount() > 1 or net.getBTermCount()):
@@ -222,6 +301,9 @@ def main():
           % (len(centres), sites, reach, *where))
     if reach > REACH_UM:
         fail("reach", "the site at (%.2f, %.2f) is %.2f um from the nearest cluster, over %.0f um" % (*where, reach, REACH_UM))
+
+    if arguments.change:
+        report_use(spares, used, arguments.change)
 
     for line in failures:
         print(line)
