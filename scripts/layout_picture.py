@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Picture of the placed block for the README, every standard cell coloured by its unit
-#   openroad -python -exit scripts/layout_picture.py -- DATABASE.odb PICTURE.png [WIDTH]
+#   openroad -python -exit scripts/layout_picture.py -- DATABASE.odb PICTURE.png [WIDTH] [--change change.txt]
 
 import collections
 import os
@@ -47,6 +47,7 @@ UNITS = [
 ]
 NEUTRAL = (205, 205, 205)
 SPARE = (0, 255, 255)
+USED_SPARE = (255, 0, 255)
 BACKGROUND = (255, 255, 255)
 OUTLINE = (0, 0, 0)
 PIN_EDGE = (220, 0, 0)
@@ -133,8 +134,15 @@ def spread(unit, voters, followers, steps):
 def main():
     started = time.time()
     argv = sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:]
+    change_path = None
+    if "--change" in argv:
+        at = argv.index("--change")
+        if at + 1 >= len(argv):
+            fail("--change needs a file")
+        change_path = argv[at + 1]
+        del argv[at:at + 2]
     if len(argv) < 2:
-        fail("usage: layout_picture.py -- DATABASE.odb PICTURE.png [WIDTH]")
+        fail("usage: layout_picture.py -- DATABASE.odb PICTURE.png [WIDTH] [--change change.txt]")
     database_path, picture_path = argv[0], argv[1]
     width = int(argv[2]) if len(argv) > 2 else 900
 
@@ -144,6 +152,19 @@ def main():
     if db is None or db.getChip() is None:
         fail("cannot read %s" % database_path)
     block = db.getChip().getBlock()
+
+    # Spares that a change uses
+    used = set()
+    if change_path:
+        if not os.path.isfile(change_path):
+            fail("no change file at %s" % change_path)
+        with open(change_path) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields and not fields[0].startswith("#"):
+                    used.add(fields[0])
+        if not used:
+            fail("%s names no spare" % change_path)
 
     # Standard cells and SRAMs
     colours = {name: colour for name, colour, _ in UNITS}
@@ -229,7 +250,12 @@ def main():
 
     # Legend size
     font_pixel = 70
-    entries = [(name, colour) for name, colour, _ in UNITS] + [("spare cells", SPARE), ("no unit", NEUTRAL)]
+    entries = [(name, colour) for name, colour, _ in UNITS]
+    if used:
+        entries += [("free spares", SPARE), ("used spares", USED_SPARE)]
+    else:
+        entries += [("spare cells", SPARE)]
+    entries += [("no unit", NEUTRAL)]
     labels = [text_coverage(name, font_pixel) for name, _ in entries]
     text_height = max(label.shape[0] for label in labels)
     swatch = text_height
@@ -255,6 +281,18 @@ def main():
     for instance in spares:
         left, top, right, bottom = pixel_box(instance.getBBox())
         pixels[top:bottom, left:right] = SPARE
+
+    # A used spare is a few pixels wide at the README's size, so it is drawn with a
+    # black ring to stay visible among the lanes' pinks.
+    missing = sorted(used - {instance.getName() for instance in spares})
+    if missing:
+        fail("%s names cells that are no spare of the database: %s" % (change_path, ", ".join(missing[:5])))
+    for instance in spares:
+        if instance.getName() not in used:
+            continue
+        left, top, right, bottom = pixel_box(instance.getBBox())
+        pixels[max(0, top - 3):bottom + 3, max(0, left - 3):right + 3] = OUTLINE
+        pixels[max(0, top - 1):bottom + 1, max(0, left - 1):right + 1] = USED_SPARE
 
     # SRAMs as outlined boxes, pin edge in red
     for instance in macros:
@@ -296,6 +334,8 @@ def main():
     for name, _, _ in UNITS:
         print("  %-20s %6d registers %6d cells %5.1f%%" % (name, registers[name], counts[name], 100.0 * counts[name] / cells))
     print("  %-20s %6s %16d cells" % ("spare cells", "", len(spares)))
+    if used:
+        print("  %-20s %6s %16d cells" % ("used spares", "", len(used)))
     print("  %-20s %6s %16d cells %5.1f%%" % ("no unit", "", counts[None], 100.0 * counts[None] / cells))
     print("layout_picture: %.1f s" % (time.time() - started))
 
