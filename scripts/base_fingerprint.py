@@ -11,7 +11,7 @@ import sys
 
 import odb
 
-GROUPS = ("area", "instances", "special_wires", "signal_wires", "signal_vias", "obstructions", "blockages", "pins", "fill")
+GROUPS = ("area", "instances", "instances_by_place", "special_wires", "signal_wires", "signal_vias", "obstructions", "blockages", "pins", "fill")
 TOP_LAYER = "M1"
 CHUNKS = 64
 EXAMPLES = 3
@@ -45,12 +45,15 @@ def collect(block, top_number):
     def low(layer):
         return layer is not None and layer.getNumber() <= top_number
 
+    # The instances are kept twice, by name and by place, so that a difference is
+    # reported as a range of names and a range of rows.
     records["area"].append("die " + box_text(block.getDieArea()))
     records["area"].append("core " + box_text(block.getCoreArea()))
 
     for instance in block.getInsts():
         x, y = instance.getLocation()
         records["instances"].append("%s %s %d %d %s" % (instance.getName(), instance.getMaster().getName(), x, y, instance.getOrient()))
+        records["instances_by_place"].append("y %09d x %09d %s %s %s" % (y, x, instance.getName(), instance.getMaster().getName(), instance.getOrient()))
 
     path = odb.dbWirePath()
     shape = odb.dbWirePathShape()
@@ -65,6 +68,8 @@ def collect(block, top_number):
                 elif low(sbox.getTechLayer()):
                     records["special_wires"].append("%s %s %s %s" % (net.getName(), sbox.getTechLayer().getName(), box_text(sbox), sbox.getWireShapeType()))
 
+        # Signal shapes go by position alone. Flow-made net names (net1569, clock taps)
+        # change with the flow scripts while the masks stay the same.
         wire = net.getWire()
         if wire is None:
             continue
@@ -76,9 +81,9 @@ def collect(block, top_number):
                 if item.isVia():
                     via = item.getTechVia() or item.getVia()
                     if low(via.getBottomLayer()):
-                        records["signal_vias"].append("%s %s %s" % (net.getName(), via.getName(), box_text(item)))
+                        records["signal_vias"].append("%s %s" % (via.getName(), box_text(item)))
                 elif low(item.getTechLayer()):
-                    records["signal_wires"].append("%s %s %s" % (net.getName(), item.getTechLayer().getName(), box_text(item)))
+                    records["signal_wires"].append("%s %s" % (item.getTechLayer().getName(), box_text(item)))
 
     for obstruction in block.getObstructions():
         box = obstruction.getBBox()
@@ -146,7 +151,7 @@ def write(path, records, database):
         handle.write("overall %s\n" % overall(hashes))
     print("base fingerprint: wrote %s" % path)
     for group in GROUPS:
-        print("  %-14s %8d  %s" % (group, len(records[group]), hashes[group]))
+        print("  %-18s %8d  %s" % (group, len(records[group]), hashes[group]))
     print("  overall %s" % overall(hashes))
 
 
@@ -200,7 +205,7 @@ def check(path, records):
     differ = [group for group in GROUPS if (len(records[group]), hashes[group]) != groups[group]]
     if not differ and overall(hashes) == total:
         for group in GROUPS:
-            print("  %-14s %8d  %s" % (group, len(records[group]), hashes[group]))
+            print("  %-18s %8d  %s" % (group, len(records[group]), hashes[group]))
         print("base fingerprint: PASS, overall %s" % total)
         return 0
     if not differ:

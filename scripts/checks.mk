@@ -101,7 +101,7 @@ BASE_BAD := $(CHECKS_BUILD)/base
 check-base:
 	$(CHECKS_OPENROAD_PYTHON) scripts/base_fingerprint.py -- $(BASE_DB) --check $(BASE_FINGERPRINT)
 
-# A filler moved by one site must fail in the instances and nowhere else.
+# A filler moved by one site must fail in the two views of the instances and nowhere else.
 check-base-bad:
 	@mkdir -p $(BASE_BAD)
 	$(CHECKS_OPENROAD_PYTHON) tests/cases/base_faults.py -- $(BASE_DB) $(BASE_BAD)/moved_filler.odb
@@ -109,6 +109,6 @@ check-base-bad:
 		> $(BASE_BAD)/moved_filler.log 2>&1; then \
 		echo "check-base-bad: the check passed on the moved filler"; exit 1; fi
 	@grep -A8 '^FAIL' $(BASE_BAD)/moved_filler.log || true
-	@grep -q '^FAIL base fingerprint: instances differ from' $(BASE_BAD)/moved_filler.log \
-		|| { echo "check-base-bad: no FAIL line naming the instances alone"; exit 1; }
+	@grep -q '^FAIL base fingerprint: instances, instances_by_place differ from' $(BASE_BAD)/moved_filler.log \
+		|| { echo "check-base-bad: no FAIL line naming the instances alone, by name and by place"; exit 1; }
 	@echo "check-base-bad: failed on the moved filler, as it must"
