@@ -11,7 +11,8 @@ import sys
 
 import odb
 
-GROUPS = ("area", "instances", "instances_by_place", "special_wires", "signal_wires", "signal_vias", "obstructions", "blockages", "pins", "fill")
+GROUPS = ("area", "instances", "instances_by_place", "special_wires", "signal_wires", "signal_vias",
+          "obstructions", "blockages", "pins", "fill")
 TOP_LAYER = "M1"
 CHUNKS = 64
 EXAMPLES = 3
@@ -45,10 +46,11 @@ def collect(block, top_number):
     def low(layer):
         return layer is not None and layer.getNumber() <= top_number
 
-    # The instances are kept twice, by name and by place, so that a difference is
-    # reported as a range of names and a range of rows.
     records["area"].append("die " + box_text(block.getDieArea()))
     records["area"].append("core " + box_text(block.getCoreArea()))
+
+    # The instances are kept twice, by name and by place, so that a difference is
+    # reported as a range of names and a range of rows.
 
     for instance in block.getInsts():
         x, y = instance.getLocation()

@@ -10,8 +10,8 @@
 # used    the first pin that the change file lists moved to its cluster's tie, or to a
 #         net of the design if the change puts it on the tie
 #
-# The first four faults go on spares that the change file leaves free, so that they
-# land on a cell that the report holds to its tie and open output.
+# Every fault but the last goes on spares that the change file leaves free, so that it
+# lands on a cell that the report holds to its tie, open output and chain.
 
 import argparse
 import sys
