@@ -3,7 +3,8 @@ Valleybrook-BF interface
 
 This is what the slice shows at its ports and registers. It is complete enough to
 verify from. The behaviour behind it (formats, the loops, the schedule) is in the
-specification, under the headings named here.
+specification, under the headings named here. It describes release 1.3.1, whose RTL is
+the release 1.3 RTL in ``rtl/`` with the patch in ``eco/cascade_sat/`` applied.
 
 Ports
 -----
@@ -221,8 +222,9 @@ below 0x100 are in the ``axil_clk`` domain and are reset by ``axil_rst_n``. Thos
      - ``STATUS``
      - W1C, RO
      - sticky: 0 ``TUSER_RANGE``, 1 ``ANTENNA_MISSING``, 2 ``ANTENNA_REPEATED``,
-       3 ``STROBE_ERROR``, 4 ``CASCADE_ERROR``, 5 ``WINDOW_OVERRUN``; read only:
-       8 ``ALIGNED``, 9 ``HOLD``
+       3 ``STROBE_ERROR``, 4 ``CASCADE_ERROR``, 5 ``WINDOW_OVERRUN``,
+       23:16 ``CASCADE_SAT`` (bit 16 + b for beam b); read only: 8 ``ALIGNED``,
+       9 ``HOLD``
      - 0
      - errors and state
    * - 0x140 + 4a
@@ -246,6 +248,11 @@ The window length may be 1 to 256. The specification plans for 64 to 256.
 
 Writing a 1 to a sticky bit clears it. An event in the same cycle as the clear sets it
 again, so the bit reads 1.
+
+Bit 16 + b of ``CASCADE_SAT`` is set when a valid beat of beam b leaves on ``cas_out``
+with its I or its Q clamped to 26 bits. The clamp rule is given in the specification
+under Cascade and output schedule. For example, a beat of beam 3 whose sum has an I of
+2^25 leaves with I = 2^25 - 1 and sets bit 19, and a write of 0x0008_0000 clears it.
 
 Weight access
 -------------

@@ -10,7 +10,9 @@ and passed on, so a chain of eight slices forms the beams of all 64 antennas.
 The block is one flat level, ``valleybrook``, closed on ASAP7 at 1.2288 GHz
 (813.8 ps). The RTL is SystemVerilog. This document is the plan made exact. Where it
 gives a number or a rule, the RTL, the reference model and the testbench follow it.
-Ports and registers are listed in the interface specification.
+Ports and registers are listed in the interface specification. It describes release
+1.3.1, whose RTL and model are those of release 1.3 in ``rtl/`` and ``model/`` with the
+patch in ``eco/cascade_sat/`` applied.
 
 Sizing
 ------
@@ -467,6 +469,13 @@ that leaves in cycle u + 4 carries:
 
 Slice 0 ties ``cas_in_valid`` low. ``cas_out_valid`` never follows ``cas_in_valid`` on
 the own schedule.
+
+A valid beat that leaves with its I or its Q clamped by ``sat_26`` sets bit 16 + b of
+``STATUS`` (``CASCADE_SAT``), where b is its ``cas_out_beam``. The sum ``cas_in + own``
+is exact in 27 bits and is clamped when it lies outside -2^25 to 2^25 - 1. A sum of
+2^25 - 1 or -2^25 leaves unchanged and sets nothing, while 2^25 or -2^25 - 1 is clamped
+to the nearer limit and sets the bit. In pass-through nothing can clamp, because the tree
+zeroes the own sum and the upstream value already fits in 26 bits.
 
 The own sum is held at zero for every aligned time before period 0, that is, for the
 first 258 periods after alignment. Every word read for a later aligned time was written
