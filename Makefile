@@ -18,21 +18,22 @@ all: final
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/cascade_sat/cascade_sat.mk
 
 # checks that run on every landing
 ci: ci-signoff early check-floorplan check-floorplan-bad check-cases xprop xprop-bad
 
 # With the RTL frozen, coverage and mutants join the bench in CI.
-ci-signoff:
+ci-signoff: cascade-sat-sources
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
-bench:
+bench: cascade-sat-sources
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
 
-mutants:
+mutants: cascade-sat-sources
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
 
-coverage:
+coverage: cascade-sat-sources
 	signoff run $(CONFIG) --only coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
 
 # own checks against the project's own bad inputs: each must fail
