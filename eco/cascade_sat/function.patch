@@ -134,44 +134,45 @@ CASCADE_SAT in STATUS[23:16]: the clamp flag of the cascade adder, its sticky bi
  // and the tree zeroes the own sum of a beat that does not take it. The sum keeps 27
 -// bits through the adder register and saturates on its way to the east edge.
 +// bits through the adder register and saturates on its way to the east edge. A valid
-+// beat that saturates is flagged, with its beam, to the status registers.
++// beat that saturates is flagged to the status registers on the line of its beam.
  
  module cascade_adder (
      input  logic        clk,
-@@ -25,7 +26,9 @@
+@@ -25,7 +26,8 @@
      output logic [2:0]  cas_out_beam,
      output logic [25:0] cas_out_i,
      output logic [25:0] cas_out_q,
 -    output logic        ev_cascade_error
 +    output logic        ev_cascade_error,
-+    output logic        ev_cascade_sat,
-+    output logic [2:0]  cascade_sat_beam
++    output logic [7:0]  ev_cascade_sat
  );
  
      // West register
-@@ -108,6 +111,10 @@
+@@ -108,6 +110,13 @@
          return value[25:0];
      endfunction
  
-+    // The beat in the adder register enters cas_out on the next edge.
-+    assign ev_cascade_sat = sum_valid_q && (sum_i_q[26] != sum_i_q[25] || sum_q_q[26] != sum_q_q[25]);
-+    assign cascade_sat_beam = sum_beam_q;
++    // The beat in the adder register enters cas_out on the next edge. The beam is decoded
++    // here, since a port driven by sum_beam_q alone would rename its register in synthesis.
++    logic sum_clamped;
++
++    assign sum_clamped = sum_i_q[26] != sum_i_q[25] || sum_q_q[26] != sum_q_q[25];
++    assign ev_cascade_sat = (sum_valid_q && sum_clamped) ? 8'(1 << sum_beam_q) : 8'h00;
 +
      always_ff @(posedge clk) begin
          if (!rst_n) begin
              cas_out_valid <= 1'b0;
 --- a/rtl/status_registers.sv
 +++ b/rtl/status_registers.sv
-@@ -26,6 +26,8 @@
+@@ -26,6 +26,7 @@
      input  logic                    ev_strobe_error,
      input  logic                    ev_cascade_error,
      input  logic                    ev_window_overrun,
-+    input  logic                    ev_cascade_sat,
-+    input  logic [2:0]              cascade_sat_beam,
++    input  logic [7:0]              ev_cascade_sat,
      input  logic                    aligned,
      input  logic                    hold,
      input  logic [24*ANTENNAS-1:0]  nco_freq,
-@@ -51,6 +53,7 @@
+@@ -51,6 +52,7 @@
      logic [12:2] request_addr;
      logic [63:0] request_wdata;
      logic [5:0]  sticky;
@@ -179,7 +180,7 @@ CASCADE_SAT in STATUS[23:16]: the clamp flag of the cascade adder, its sticky bi
  
      // Address bits 1:0 are ignored.
      /* verilator lint_off UNUSEDSIGNAL */
-@@ -173,7 +176,7 @@
+@@ -173,7 +175,7 @@
      logic [31:0] status_word;
      logic [23:0] nco_word;
  
@@ -188,22 +189,20 @@ CASCADE_SAT in STATUS[23:16]: the clamp flag of the cascade adder, its sticky bi
      assign nco_word = frequency[nco_index];
  
      clock_gate u_gate_response (
-@@ -216,6 +219,21 @@
+@@ -216,6 +218,19 @@
          end
      end
  
 +    // Cascade saturation, one sticky bit a beam
-+    logic [7:0] saturated;
 +    logic [7:0] clear_saturated;
 +
-+    assign saturated = ev_cascade_sat ? 8'(1 << cascade_sat_beam) : 8'h00;
 +    assign clear_saturated = (state == DECODE && status_target && request_write) ? request_wdata[23:16] : 8'h00;
 +
 +    always_ff @(posedge clk) begin
 +        if (!rst_n) begin
 +            cascade_sat <= 8'h00;
 +        end else begin
-+            cascade_sat <= (cascade_sat & ~clear_saturated) | saturated;
++            cascade_sat <= (cascade_sat & ~clear_saturated) | ev_cascade_sat;
 +        end
 +    end
 +
@@ -212,32 +211,29 @@ CASCADE_SAT in STATUS[23:16]: the clamp flag of the cascade adder, its sticky bi
      assign wt_bank = request_addr[11];
 --- a/rtl/valleybrook.sv
 +++ b/rtl/valleybrook.sv
-@@ -507,6 +507,8 @@
+@@ -507,6 +507,7 @@
      logic [45:0] own_sum;
      logic        own_enable;
      logic        ev_cascade_error;
-+    logic        ev_cascade_sat;
-+    logic [2:0]  cascade_sat_beam;
++    logic [7:0]  ev_cascade_sat;
  
      reduction_tree #(
          .ANTENNAS (ANTENNAS)
-@@ -536,7 +538,9 @@
+@@ -536,7 +537,8 @@
          .cas_out_beam     (cas_out_beam),
          .cas_out_i        (cas_out_i),
          .cas_out_q        (cas_out_q),
 -        .ev_cascade_error (ev_cascade_error)
 +        .ev_cascade_error (ev_cascade_error),
-+        .ev_cascade_sat   (ev_cascade_sat),
-+        .cascade_sat_beam (cascade_sat_beam)
++        .ev_cascade_sat   (ev_cascade_sat)
      );
  
      // Status
-@@ -561,6 +565,8 @@
+@@ -561,6 +563,7 @@
          .ev_strobe_error     (ev_strobe_error),
          .ev_cascade_error    (ev_cascade_error),
          .ev_window_overrun   (ev_window_overrun),
 +        .ev_cascade_sat      (ev_cascade_sat),
-+        .cascade_sat_beam    (cascade_sat_beam),
          .aligned             (aligned),
          .hold                (hold),
          .nco_freq            (nco_freq),
