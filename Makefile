@@ -15,6 +15,13 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 all: final
 
+# Release 1.3.1 is the 1.3 base with the cascade saturation status added in the
+# metal layers. Views, own checks and sign-off read its database.
+RELEASE_BUILD := build/eco_cascade_sat
+RELEASE_ODB := $(RELEASE_BUILD)/final.odb
+RELEASE_GDS := $(RELEASE_BUILD)/final.gds
+RELEASE_CHANGE := eco/cascade_sat/change.txt
+
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
@@ -46,17 +53,17 @@ check-cases:
 	    tests/cases/vt_mix_over_cap.def
 
 check-m7:
-	$(OPENROAD_PYTHON) scripts/check_m7_tracks.py -- $(BUILD)/flow/final.odb
+	$(OPENROAD_PYTHON) scripts/check_m7_tracks.py -- $(RELEASE_ODB)
 
 check-vt:
-	$(OPENROAD_PYTHON) scripts/check_vt_mix.py -- $(BUILD)/flow/final.odb
+	$(OPENROAD_PYTHON) scripts/check_vt_mix.py -- $(RELEASE_ODB)
 
 # Spare cells by kind against the plan that the global placement stage wrote
-SPARE_DB ?= $(BUILD)/flow/final.odb
+SPARE_DB ?= $(RELEASE_ODB)
 SPARE_PLAN ?= $(BUILD)/flow/spares.plan
 # SPARE_CHANGE names the change file of a metal-only change, whose spares are then
 # held to the nets that it names.
-SPARE_CHANGE ?=
+SPARE_CHANGE ?= $(RELEASE_CHANGE)
 SPARE_REPORT := $(OPENROAD_PYTHON) scripts/spare_report.py --
 SPARE_USE := $(if $(SPARE_CHANGE),--change $(SPARE_CHANGE))
 SPARE_FAULTS := reach output tie clock chain $(if $(SPARE_CHANGE),used)
@@ -85,15 +92,15 @@ handoff-checks: check-views check-views-bad top-check top-check-bad
 
 # Floorplan, scan and spare targets, scan shift and four-state reset simulation on the routed design
 own-checks: check-m7 check-vt check-spares check-spares-bad $(BUILD)/views/valleybrook.v
-	$(MAKE) check-floorplan PLACED_ODB=$(BUILD)/flow/final.odb
-	$(MAKE) scan-sim SCAN_DB=$(BUILD)/flow/final.odb
+	$(MAKE) check-floorplan PLACED_ODB=$(RELEASE_ODB)
+	$(MAKE) scan-sim SCAN_DB=$(RELEASE_ODB)
 	$(MAKE) xprop SYNTH_NETLIST=$(BUILD)/views/valleybrook.v
 	$(MAKE) handoff-checks
 
 # SIGNOFF_FLAGS takes --record for a run whose figures go to runs/signoff.csv, or --release;
 # the sign-off command refuses the two together.
 SIGNOFF_FLAGS ?=
-signoff: final views own-checks
+signoff: final check-base cascade-sat-synth metal-eco views own-checks
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Hold buffers of the final database by load, asking check, chain skew and power,
@@ -102,7 +109,7 @@ signoff: final views own-checks
 CENSUS_RUN ?= $(BUILD)/signoff/valleybrook
 hold-census:
 	@mkdir -p $(BUILD)/checks/census
-	CENSUS_ODB=$(BUILD)/flow/final.odb CENSUS_SPEF_DIR=$(CENSUS_RUN)/parasitics \
+	CENSUS_ODB=$(RELEASE_ODB) CENSUS_SPEF_DIR=$(CENSUS_RUN)/parasitics \
 	CENSUS_POWER=$(CENSUS_RUN)/power/instances.tsv CENSUS_SIGNOFF_REPORT=$(CENSUS_RUN)/report.json \
 	CENSUS_OUT=$(BUILD)/checks/census/hold_census.rpt \
 	openroad -no_init -no_splash -threads 4 -exit scripts/hold_census.tcl > $(BUILD)/checks/census/hold_census.log \
@@ -114,7 +121,7 @@ hold-census:
 # $(1): case name, $(2): parasitics directory, $(3): power table, $(4): text the FAIL line must hold
 CENSUS_BAD := $(BUILD)/checks/census/bad
 define census_bad_run
-	@if CENSUS_ODB=$(BUILD)/flow/final.odb CENSUS_SPEF_DIR=$(2) CENSUS_POWER=$(3) \
+	@if CENSUS_ODB=$(RELEASE_ODB) CENSUS_SPEF_DIR=$(2) CENSUS_POWER=$(3) \
 	    CENSUS_SIGNOFF_REPORT=$(CENSUS_RUN)/report.json CENSUS_OUT=$(CENSUS_BAD)/$(1).rpt \
 	    openroad -no_init -no_splash -threads 4 -exit scripts/hold_census.tcl > $(CENSUS_BAD)/$(1).log 2>&1; then \
 	    echo "hold-census-bad $(1): the census passed"; exit 1; fi

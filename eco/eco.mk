@@ -1,11 +1,18 @@
 # Metal-only ECO on the signed-off base, included by the top Makefile
 
-ECO_NAME ?= trial
-ECO_CHANGE ?= eco/$(ECO_NAME)_change.tcl
+# The release's change is the default. The trial of release 1.3 (ECO_NAME=trial)
+# keeps its own change script and configuration.
+ECO_NAME ?= cascade_sat
+ifeq ($(ECO_NAME),trial)
+ECO_CHANGE ?= eco/trial_change.tcl
+ECO_CONFIG ?= signoff/valleybrook_eco.toml
+else
+ECO_CHANGE ?= eco/$(ECO_NAME)/apply_change.tcl
+ECO_CONFIG ?= $(CONFIG)
+endif
 ECO_BASE ?= $(FLOW_BUILD)
 ECO_BUILD := build/eco_$(ECO_NAME)
 ECO_LOGS := $(ECO_BUILD)/logs
-ECO_CONFIG ?= signoff/valleybrook_eco.toml
 ECO_THREADS ?= 4
 ECO_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit
 ECO_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -19,15 +26,15 @@ ECO_ENVIRONMENT = ECO_BUILD=$(ECO_BUILD) ECO_CHANGE=$(ECO_CHANGE) ECO_LEFS='$(EC
 # Start
 # The base's database, parasitics and netlist are copied once and never
 # refreshed, so the base build can change later. Delete the folder to restart
-# the ECO on a new base.
-$(ECO_BUILD)/start.odb:
+# the ECO on a new base. A base built here must first match the 1.3 fingerprint.
+$(ECO_BUILD)/start.odb: | $(ECO_BASE)/final.gds $(if $(filter $(FLOW_BUILD),$(ECO_BASE)),check-base)
 	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
 	cp $(ECO_BASE)/eco.spef $(ECO_BUILD)/start.spef
 	cp $(ECO_BASE)/synth.v $(ECO_BUILD)/synth.v
 	cp $(ECO_BASE)/final.odb $@
 
 # Connections changed and touched nets unrouted
-$(ECO_BUILD)/patched.odb: $(ECO_BUILD)/start.odb eco/metal_eco.tcl $(ECO_CHANGE) $(STAGE_COMMON)
+$(ECO_BUILD)/patched.odb: $(ECO_BUILD)/start.odb eco/metal_eco.tcl $(ECO_CHANGE) $(wildcard $(dir $(ECO_CHANGE))change.txt) $(STAGE_COMMON)
 	$(ECO_ENVIRONMENT) $(ECO_OPENROAD) -log $(ECO_LOGS)/metal_eco.log eco/metal_eco.tcl
 
 # Touched nets routed in a scratch session from the DEF, every other net held

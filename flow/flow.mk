@@ -138,7 +138,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/reports/eco.clock
 
 final: $(FLOW_BUILD)/final.gds
 
-# Hand-off views
+# Hand-off views, from the release database
 VIEWS_BUILD := build/views
 VIEW_FILES := $(addprefix $(VIEWS_BUILD)/valleybrook,.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef) \
 	$(VIEWS_BUILD)/func.sdc $(VIEWS_BUILD)/shift.sdc
@@ -150,19 +150,19 @@ $(FLOW_STAMPS)/views: FORCE
 	$(call content_stamp,flow/views.tcl flow/settings.tcl scripts/check_m7_tracks.py)
 
 # One session for each corner
-$(VIEWS_BUILD)/valleybrook_ss.lib $(VIEWS_BUILD)/valleybrook_ss.spef &: $(FLOW_BUILD)/final.odb $(FLOW_STAMPS)/view_timing
-	VIEW_CORNER=slow $(OPENROAD_RUN) -log $(FLOW_LOGS)/view_ss.log flow/view_timing.tcl
+$(VIEWS_BUILD)/valleybrook_ss.lib $(VIEWS_BUILD)/valleybrook_ss.spef &: $(RELEASE_ODB) $(FLOW_STAMPS)/view_timing
+	VIEW_DB=$(RELEASE_ODB) VIEW_CORNER=slow $(OPENROAD_RUN) -log $(FLOW_LOGS)/view_ss.log flow/view_timing.tcl
 
-$(VIEWS_BUILD)/valleybrook_ff.lib $(VIEWS_BUILD)/valleybrook_ff.spef &: $(FLOW_BUILD)/final.odb $(FLOW_STAMPS)/view_timing
-	VIEW_CORNER=fast $(OPENROAD_RUN) -log $(FLOW_LOGS)/view_ff.log flow/view_timing.tcl
+$(VIEWS_BUILD)/valleybrook_ff.lib $(VIEWS_BUILD)/valleybrook_ff.spef &: $(RELEASE_ODB) $(FLOW_STAMPS)/view_timing
+	VIEW_DB=$(RELEASE_ODB) VIEW_CORNER=fast $(OPENROAD_RUN) -log $(FLOW_LOGS)/view_ff.log flow/view_timing.tcl
 
 # The abstract is placed once in a scratch DEF and held to the reserved tracks.
-$(VIEWS_BUILD)/valleybrook.lef $(VIEWS_BUILD)/valleybrook.v &: $(FLOW_BUILD)/final.odb $(FLOW_STAMPS)/views
-	$(OPENROAD_RUN) -log $(FLOW_LOGS)/views.log flow/views.tcl
+$(VIEWS_BUILD)/valleybrook.lef $(VIEWS_BUILD)/valleybrook.v &: $(RELEASE_ODB) $(FLOW_STAMPS)/views
+	VIEW_DB=$(RELEASE_ODB) $(OPENROAD_RUN) -log $(FLOW_LOGS)/views.log flow/views.tcl
 	$(M7_CHECK) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(VIEWS_BUILD)/valleybrook.lef \
 		$(FLOW_BUILD)/abstract_placed.def | tee $(FLOW_BUILD)/reports/abstract.m7.rpt
 
-$(VIEWS_BUILD)/valleybrook.gds: $(FLOW_BUILD)/final.gds
+$(VIEWS_BUILD)/valleybrook.gds: $(RELEASE_GDS)
 	@mkdir -p $(VIEWS_BUILD)
 	cp $< $@
 
@@ -278,9 +278,10 @@ top-check-bad:
 	@grep -q '^top_flat: FAIL$$' $(TOP_BUILD)/flat_late_neighbour/row_ff.log
 	@echo "top-check-bad: flat hold failed on the hop to the late slice_4 alone, as it must"
 
-# Picture of the routed layout for the README, cells coloured by unit
-doc/layout.png: $(FLOW_BUILD)/final.odb scripts/layout_picture.py
-	$(OPENROAD) -python -exit scripts/layout_picture.py -- $< $@ 900
+# Picture of the released layout for the README, cells coloured by unit and the
+# change's spares apart from the free ones
+doc/layout.png: $(RELEASE_ODB) $(RELEASE_CHANGE) scripts/layout_picture.py
+	$(OPENROAD) -python -exit scripts/layout_picture.py -- $< $@ 900 --change $(RELEASE_CHANGE)
 
 picture: doc/layout.png
 
@@ -305,7 +306,7 @@ check-floorplan-bad: $(PLACED_ODB) $(FLOW_BUILD)/floorplan.odb
 	done
 	@echo "check_floorplan failed on every planted fault, as it must"
 
-early: $(PLACED_ODB)
+early: $(PLACED_ODB) cascade-sat-sources
 	signoff run signoff/valleybrook.toml --early $(PLACED_ODB)
 
 .PHONY: FORCE

@@ -6,7 +6,7 @@ set view_corner $::env(VIEW_CORNER)
 set corner_names {slow ss fast ff}
 set library_corners [list $view_corner [dict get {slow SS fast FF} $view_corner]]
 source flow/libraries.tcl
-read_db $flow_build/final.odb
+read_db $::env(VIEW_DB)
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 

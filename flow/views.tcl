@@ -1,7 +1,7 @@
 # Abstract and netlist of the final database
 
 source flow/settings.tcl
-read_db $flow_build/final.odb
+read_db $::env(VIEW_DB)
 file mkdir $views_build
 
 # Abstract

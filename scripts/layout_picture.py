@@ -161,7 +161,7 @@ def main():
         with open(change_path) as handle:
             for line in handle:
                 fields = line.split()
-                if fields and not fields[0].startswith("#"):
+                if fields and not fields[0].startswith("#") and fields[0] != "rewire":
                     used.add(fields[0])
         if not used:
             fail("%s names no spare" % change_path)

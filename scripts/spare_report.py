@@ -60,6 +60,22 @@ def read_change(path, block):
             if not fields or fields[0].startswith("#"):
                 continue
             where = "%s line %d" % (path, number)
+
+            # A base cell's pin moved to a net of the change
+            if fields[0] == "rewire":
+                instance = block.findInst(fields[1]) if len(fields) > 2 else None
+                if instance is None or is_spare(instance):
+                    fail("change", "%s is not rewire BASE_INSTANCE PIN=NET ...: %s" % (where, line.strip()))
+                    continue
+                for field in fields[2:]:
+                    pin, _, net = field.partition("=")
+                    iterm = instance.findITerm(pin)
+                    if iterm is None or not net:
+                        fail("change", "%s names pin %s, which %s has not" % (where, pin, fields[1]))
+                    elif iterm.getNet() is None or iterm.getNet().getName() != net:
+                        fail("rewire", "%s/%s is not on %s as the change names" % (fields[1], pin, net))
+                continue
+
             if len(fields) < 4 or "=" in fields[2] or any(field.count("=") != 1 for field in fields[3:]):
                 fail("change", "%s is not SPARE MASTER ROLE PIN=NET ...: %s" % (where, line.strip()))
                 continue
