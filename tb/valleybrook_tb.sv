@@ -246,6 +246,7 @@ module valleybrook_tb;
   // cascade input
   localparam int CASCADE_OFF = 0;
   localparam int CASCADE_UPSTREAM = 1;
+  localparam int CASCADE_AIMED = 2;
 
   int     cascade_mode = CASCADE_OFF;
   int     cascade_lag = 0;
@@ -257,6 +258,22 @@ module valleybrook_tb;
   bit [2:0]  cascade_beam_ring [64] = '{default: 0};
   bit [25:0] cascade_i_ring [64] = '{default: 0};
   bit [25:0] cascade_q_ring [64] = '{default: 0};
+
+  // aimed cascade input: the 27-bit sum of each own beat is steered to a limit
+  localparam int AIM_QUIET = 0;
+  localparam int AIM_EDGE = 1;
+  localparam int AIM_OVER = 2;
+  localparam longint SUM_TOP = 64'sd33554431;
+  localparam longint SUM_BOTTOM = -64'sd33554432;
+
+  int     aim_i [8] = '{default: AIM_QUIET};
+  int     aim_q [8] = '{default: AIM_QUIET};
+  int     shot_i [8] = '{default: AIM_QUIET};
+  int     shot_q [8] = '{default: AIM_QUIET};
+  longint shot_from = -1;
+  longint shot_to = -1;
+  longint wrong_beam_cycle = -1;
+  bit     pass_at_limits = 0;
 
   function automatic longint strobe_cycle_of(longint dfe_index);
     return DFE_ORIGIN + 10 * dfe_index;
@@ -341,6 +358,83 @@ module valleybrook_tb;
     return slot[a];
   endfunction
 
+  // upstream value that takes the 27-bit sum to the aimed limit, where the own sum allows it
+  function automatic longint aimed_input(longint own, int aim);
+    bit upward;
+    upward = drive_word() & 1;
+    if (own > 0)
+      upward = 1;
+    if (own < 0)
+      upward = 0;
+    case (aim)
+      AIM_EDGE:
+        return (upward ? SUM_TOP : SUM_BOTTOM) - own;
+      AIM_OVER:
+        if (own == 0)
+          return upward ? SUM_TOP : SUM_BOTTOM;
+        else
+          return (upward ? SUM_TOP + 1 : SUM_BOTTOM - 1) - own;
+      default:
+        return drive_range(-(1 << 23), 1 << 23);
+    endcase
+  endfunction
+
+  function automatic int own_beam_of(longint out_cycle);
+    longint slot;
+    slot = (out_cycle - model.align_cycle - model.lag_copy) % 10;
+    return int'(slot < 0 ? slot + 10 : slot);
+  endfunction
+
+  // The own sum of the beat that leaves four cycles later is known to the model now,
+  // because its samples were written some 258 periods ago.
+  function automatic void aim_cascade(longint k, output bit valid);
+    longint out_cycle;
+    longint relative;
+    int beam;
+    int tau;
+    int count;
+    int plan_i;
+    int plan_q;
+    longint own_i [9];
+    longint own_q [9];
+    out_cycle = k + 4;
+    valid = 0;
+
+    // passed through: upstream sums at the 26-bit limits
+    if (!(model.aligned && model.combine_copy && model.reg_combine)) begin
+      if (pass_at_limits) begin
+        valid = drive_range(1, 8) > 1;
+        cas_in_beam = 3'(drive_word());
+        cas_in_i = 26'(drive_word() & 1 ? SUM_TOP : SUM_BOTTOM);
+        cas_in_q = 26'(drive_word() & 1 ? SUM_TOP : SUM_BOTTOM);
+      end
+      return;
+    end
+
+    beam = own_beam_of(out_cycle);
+    if (beam >= 8)
+      return;
+    relative = out_cycle - model.align_cycle;
+    tau = int'((relative - model.lag_copy - beam) / 10) - 258;
+    count = model.own_sums(tau, beam, own_i, own_q);
+    plan_i = aim_i[beam];
+    plan_q = aim_q[beam];
+    if (out_cycle >= shot_from && out_cycle <= shot_to) begin
+      plan_i = shot_i[beam];
+      plan_q = shot_q[beam];
+    end
+    if (count != 1 || out_cycle == wrong_beam_cycle) begin
+      plan_i = AIM_QUIET;
+      plan_q = AIM_QUIET;
+    end
+    valid = 1;
+    cas_in_beam = 3'(beam);
+    if (out_cycle == wrong_beam_cycle)
+      cas_in_beam = 3'(beam + 1);
+    cas_in_i = 26'(aimed_input(own_i[0], plan_i));
+    cas_in_q = 26'(aimed_input(own_q[0], plan_q));
+  endfunction
+
   // one interval of stimulus
   task automatic drive();
     longint k;
@@ -409,6 +503,8 @@ module valleybrook_tb;
       end
       cas_in_i = 26'(drive_range(-cascade_range, cascade_range));
       cas_in_q = 26'(drive_range(-cascade_range, cascade_range));
+    end else if (cascade_mode == CASCADE_AIMED && dfe_period >= 0) begin
+      aim_cascade(k, valid);
     end
     cas_in_valid = valid;
     cascade_valid_ring[k % 64] = cas_in_valid;
@@ -442,6 +538,37 @@ module valleybrook_tb;
   int      cascade_latency_max = 0;
   int      cascade_latency_min = 1000;
   longint  cascade_latency_count = 0;
+
+  // clamped beats as the outputs show them, and sums that met a limit exactly
+  longint  saturation_cycle [8] = '{default: -1};
+  longint  saturation_count [8] = '{default: 0};
+  longint  limit_hits [2][4] = '{'{default: 0}, '{default: 0}};
+
+  function automatic int limit_index(longint sum);
+    if (sum == SUM_TOP)
+      return 0;
+    if (sum == SUM_TOP + 1)
+      return 1;
+    if (sum == SUM_BOTTOM)
+      return 2;
+    if (sum == SUM_BOTTOM - 1)
+      return 3;
+    return -1;
+  endfunction
+
+  function automatic void note_saturation(longint c, int beam, longint sum_i, longint sum_q);
+    int index;
+    index = limit_index(sum_i);
+    if (index >= 0)
+      limit_hits[0][index]++;
+    index = limit_index(sum_q);
+    if (index >= 0)
+      limit_hits[1][index]++;
+    if (sum_i > SUM_TOP || sum_i < SUM_BOTTOM || sum_q > SUM_TOP || sum_q < SUM_BOTTOM) begin
+      saturation_cycle[beam] = c;
+      saturation_count[beam]++;
+    end
+  endfunction
 
   function automatic bit is_zero_beat();
     return !cas_out_valid && cas_out_beam == 0 && cas_out_i == 0 && cas_out_q == 0;
@@ -524,6 +651,8 @@ module valleybrook_tb;
     end else if (beat.zero && ok) begin
       zero_beats++;
     end
+    if (own_hit && !beat.pass && count == 1)
+      note_saturation(c, beat.beam, beat.cas_i + own_i[0], beat.cas_q + own_q[0]);
 
     // output rate over whole periods
     if (c == rate_from)
@@ -1848,6 +1977,257 @@ module valleybrook_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // cascade saturation bits: sums at the exact limits, W1C, a clear meeting an event,
+  // pass-through and rst_n
+
+  localparam int CLAMP_I = 0;
+  localparam int CLAMP_Q = 1;
+  localparam int CLAMP_BOTH = 2;
+
+  longint saturation_clear_start [8] = '{default: 0};
+  longint saturation_clear_end [8] = '{default: 0};
+
+  // STATUS[23:16] as the clamped beats since each bit's last clear predict it
+  function automatic void predicted_saturation(output bit [7:0] value, output bit [7:0] known);
+    for (int b = 0; b < 8; b++) begin
+      value[b] = saturation_cycle[b] > saturation_clear_end[b];
+      known[b] = value[b] || saturation_cycle[b] < saturation_clear_start[b];
+    end
+  endfunction
+
+  task automatic expect_saturation(input string label, input bit [7:0] planned, input bit [5:0] must_set,
+                                   input bit [5:0] must_clear);
+    bit [31:0] value;
+    bit [7:0] predicted;
+    bit [7:0] known;
+    predicted_saturation(predicted, known);
+    if (known != 8'hFF || predicted != planned)
+      fail($sformatf("cycle %0d: before the read %s the outputs show clamps 0x%02h (known 0x%02h), planned 0x%02h",
+                     cycle, label, predicted, known, planned));
+    for (int b = 0; b < 8; b++)
+      if (saturation_cycle[b] > cycle - 32)
+        fail($sformatf("cycle %0d: read %s within 32 cycles of a clamp of beam %0d", cycle, label, b));
+    read_status(label, value);
+    if (value[23:16] != planned)
+      fail($sformatf("cycle %0d: STATUS 0x%08h %s, expected CASCADE_SAT 0x%02h", cycle, value, label, planned));
+    if ((value[5:0] & must_set) != must_set || (value[5:0] & must_clear) != 0)
+      fail($sformatf("cycle %0d: STATUS 0x%08h %s, expected bits 0x%02h set and 0x%02h clear",
+                     cycle, value, label, must_set, must_clear));
+  endtask
+
+  task automatic clear_saturation(input bit [7:0] beams, input bit [5:0] flags);
+    longint start;
+    start = cycle;
+    write_expect(STATUS, {8'h0, beams, 10'h0, flags}, 2'b00);
+    for (int b = 0; b < 8; b++)
+      if (beams[b]) begin
+        saturation_clear_start[b] = start;
+        saturation_clear_end[b] = cycle;
+      end
+  endtask
+
+  // clamp the listed beams once a period for some periods, every other beam at a limit
+  // without clamping, then wait until a read may see the last clamp
+  task automatic clamp_beams(input bit [7:0] beams, input int periods, input int component);
+    for (int b = 0; b < 8; b++) begin
+      shot_i[b] = beams[b] && component != CLAMP_Q ? AIM_OVER : AIM_EDGE;
+      shot_q[b] = beams[b] && component != CLAMP_I ? AIM_OVER : AIM_EDGE;
+    end
+    shot_from = cycle + 10;
+    shot_to = cycle + 10 + 10 * periods - 1;
+    wait_until(shot_to + 40);
+  endtask
+
+  function automatic bit [7:0] beams_below(int beam);
+    return 8'((1 << (beam + 1)) - 1);
+  endfunction
+
+  // One clamp of a single beam at a fixed distance from the presentation of the write
+  // that clears its bit, for each distance in turn. The bit must read 0 up to some
+  // distance and 1 from there on, and the first 1 is the clamp in the cycle of the clear.
+  localparam int SWEEP_LAST = 24;
+
+  task automatic sweep_clear_cycle();
+    int outcome [SWEEP_LAST + 1];
+    bit [31:0] value;
+    longint present;
+    int beam;
+    int first_set;
+    int attempt;
+    for (int b = 0; b < 8; b++) begin
+      shot_i[b] = AIM_QUIET;
+      shot_q[b] = AIM_QUIET;
+    end
+    for (int distance = 0; distance <= SWEEP_LAST; distance++) begin
+      outcome[distance] = -1;
+      for (attempt = 0; attempt < 4 && outcome[distance] < 0; attempt++) begin
+        axil_step();
+        present = cycle + 12 + 10 * attempt;
+        while (own_beam_of(present + distance) >= 8)
+          present = present + 2;
+        beam = own_beam_of(present + distance);
+        shot_i[beam] = distance % 2 == 0 ? AIM_OVER : AIM_QUIET;
+        shot_q[beam] = distance % 2 == 0 ? AIM_QUIET : AIM_OVER;
+        shot_from = present + distance;
+        shot_to = present + distance;
+        while (cycle < present)
+          axil_step();
+        if (cycle != present)
+          fail($sformatf("cycle %0d: the clearing write was due in cycle %0d", cycle, present));
+        clear_saturation(8'(1 << beam), 0);
+        wait_until(present + distance + 40);
+        shot_i[beam] = AIM_QUIET;
+        shot_q[beam] = AIM_QUIET;
+        if (saturation_cycle[beam] != present + distance)
+          continue;
+        read_status($sformatf("after a clamp of beam %0d %0d cycles after the clear was presented", beam, distance),
+                    value);
+        outcome[distance] = value[16 + beam];
+      end
+      if (outcome[distance] < 0)
+        fail($sformatf("no clamp could be placed %0d cycles after a clearing write", distance));
+    end
+
+    first_set = -1;
+    for (int distance = 0; distance <= SWEEP_LAST; distance++)
+      if (outcome[distance] == 1 && first_set < 0)
+        first_set = distance;
+    for (int distance = 0; distance <= SWEEP_LAST; distance++)
+      if (outcome[distance] != (first_set >= 0 && distance >= first_set))
+        fail($sformatf("a clamp %0d cycles after the clearing write read %0d, but one %0d cycles after read 1",
+                       distance, outcome[distance], first_set));
+    if (first_set <= 0)
+      fail($sformatf("the clear took no clamp away, or every one (first bit kept at %0d cycles)", first_set));
+    else
+      $display("a clamp %0d or more cycles after the clearing write was presented survives it, one at %0d does not",
+               first_set, first_set - 1);
+  endtask
+
+  task automatic run_cascade_sat();
+    channel_setup();
+    set_skews(40, 3, 190, 0, 88, 129, 17, 150);
+    symbol_length = 262;
+    set_sequence = '{10, 22, 0, 0, 0, 0, 0, 0};
+    set_count = 2;
+    cascade_mode = CASCADE_AIMED;
+    bring_up(12, 64, 0, 9, 8'hFF, 1, (1 << 10) | (1 << 22));
+    expect_saturation("at alignment", 0, 0, 6'h3F);
+
+    // sums at +2^25-1 and -2^25 on every beam do not clamp
+    wait_until(hold_end(align_cycle) + 10 * 5);
+    for (int b = 0; b < 8; b++) begin
+      aim_i[b] = AIM_EDGE;
+      aim_q[b] = AIM_EDGE;
+    end
+    wait_cycles(10 * 30);
+    for (int b = 0; b < 8; b++) begin
+      aim_i[b] = AIM_QUIET;
+      aim_q[b] = AIM_QUIET;
+    end
+    wait_cycles(40);
+    expect_saturation("with every sum at a limit", 0, 0, 6'h3F);
+
+    // one beam after another, by I, by Q and by both
+    for (int b = 0; b < 8; b++) begin
+      clamp_beams(8'(1 << b), 2, b % 3);
+      expect_saturation($sformatf("after beam %0d clamped", b), beams_below(b), 0, 6'h3F);
+    end
+
+    // W1C of half the bits, a write of zeros and one of the other sticky bits
+    clear_saturation(8'h5A, 0);
+    expect_saturation("after clearing 0x5A", 8'hA5, 0, 6'h3F);
+    write_expect(STATUS, 32'hFF00_FFFF, 2'b00);
+    expect_saturation("after writing ones outside 23:16", 8'hA5, 0, 6'h3F);
+    clear_saturation(8'hA5, 0);
+    expect_saturation("after clearing 0xA5", 0, 0, 6'h3F);
+
+    // four beams clamp in one period, then a wrong beam sets CASCADE_ERROR
+    clamp_beams(8'h5A, 1, CLAMP_BOTH);
+    wrong_beam_cycle = cycle + 20;
+    while (own_beam_of(wrong_beam_cycle) >= 8)
+      wrong_beam_cycle++;
+    wait_cycles(60);
+    expect_saturation("after beams 1, 3, 4 and 6 in one period", 8'h5A, CASCADE_ERROR, 6'h2F);
+    clear_saturation(8'hFF, 0);
+    expect_saturation("after clearing CASCADE_SAT alone", 0, CASCADE_ERROR, 6'h2F);
+    clamp_beams(8'h81, 1, CLAMP_I);
+    expect_saturation("after beams 0 and 7", 8'h81, CASCADE_ERROR, 6'h2F);
+    clear_status(CASCADE_ERROR);
+    expect_saturation("after clearing CASCADE_ERROR alone", 8'h81, 0, 6'h3F);
+    clear_saturation(8'h81, 0);
+
+    // a clamp in the cycle of the clear
+    sweep_clear_cycle();
+    clear_saturation(8'hFF, 0);
+    wait_cycles(40);
+    expect_saturation("after the sweep", 0, 0, 6'h3F);
+
+    // pass-through: the sums reach the cascade limits and nothing clamps
+    quiet_point(60);
+    write_expect(CONTROL, control_word(8'hFF, 0), 2'b00);
+    $display("cycle %0d: COMBINE_EN cleared", cycle);
+    wait_cycles(40);
+    pass_at_limits = 1;
+    wait_strobes(1);
+    wait_cycles(10 * 20);
+    pass_at_limits = 0;
+    wait_cycles(40);
+    expect_saturation("in pass-through with sums at the limits", 0, 0, 6'h3F);
+    symbol_write(CONTROL, control_word(8'hFF, 1));
+    $display("cycle %0d: COMBINE_EN set", cycle);
+    wait_strobes(1);
+    wait_cycles(10 * 10);
+    clamp_beams(8'hFF, 2, CLAMP_BOTH);
+    expect_saturation("after every beam clamped", 8'hFF, 0, 6'h3F);
+
+    // rst_n: the bits go to 0, and the held own sum cannot clamp
+    quiet_point(120);
+    rst_n = 0;
+    for (int b = 0; b < 8; b++)
+      saturation_clear_start[b] = cycle;
+    $display("cycle %0d: rst_n asserted", cycle);
+    wait_cycles(40);
+    axil_step();
+    rst_n = 1;
+    pass_at_limits = 1;
+    for (int b = 0; b < 8; b++)
+      saturation_clear_end[b] = cycle + 16;
+    $display("cycle %0d: rst_n released, STATUS read presented", cycle);
+    expect_saturation("after rst_n", 0, 0, 6'h3F);
+    for (int b = 0; b < 8; b++) begin
+      aim_i[b] = AIM_OVER;
+      aim_q[b] = AIM_OVER;
+    end
+    wait_strobes(1);
+    align_cycle = last_strobe_cycle;
+    $display("cycle %0d: realigned", cycle);
+    wait_cycles(10 * 60);
+    for (int b = 0; b < 8; b++) begin
+      aim_i[b] = AIM_QUIET;
+      aim_q[b] = AIM_QUIET;
+    end
+    pass_at_limits = 0;
+    wait_cycles(40);
+    expect_saturation("with the own sum held at zero", 0, 0, 6'h3F);
+  endtask
+
+  task automatic finish_cascade_sat();
+    string line;
+    line = "";
+    for (int b = 0; b < 8; b++)
+      line = {line, $sformatf(" %0d", saturation_count[b])};
+    $display("clamped beats by beam:%s", line);
+    $display("I sums at +2^25-1 %0d, +2^25 %0d, -2^25 %0d, -2^25-1 %0d", limit_hits[0][0], limit_hits[0][1],
+             limit_hits[0][2], limit_hits[0][3]);
+    $display("Q sums at +2^25-1 %0d, +2^25 %0d, -2^25 %0d, -2^25-1 %0d", limit_hits[1][0], limit_hits[1][1],
+             limit_hits[1][2], limit_hits[1][3]);
+    for (int c = 0; c < 2; c++)
+      for (int n = 0; n < 4; n++)
+        if (limit_hits[c][n] == 0)
+          fail($sformatf("no %s sum met limit %0d of the four", c == 0 ? "I" : "Q", n));
+  endtask
+
+  // ------------------------------------------------------------------
   // watchdog and verdict
 
   int minimum_own_beats = 2000;
@@ -1919,6 +2299,10 @@ module valleybrook_tb;
         run_cascade();
       "errors":
         run_errors();
+      "cascade_sat": begin
+        run_cascade_sat();
+        finish_cascade_sat();
+      end
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
