@@ -36,6 +36,31 @@ mutants: cascade-sat-sources
 coverage: cascade-sat-sources
 	signoff run $(CONFIG) --only coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
 
+# The cascade_sat run on 1.3.1 with a fault that the RTL and the model share: a sum of
+# +2^25-1 flagged as clamped. The model agrees with the design, so the run must fail
+# on its own expectation of CASCADE_SAT.
+CASCADE_SAT_BAD := $(BUILD)/checks/cascade_sat_bad
+CASCADE_SAT_BAD_LOG := $(CASCADE_SAT_BAD)/cascade_sat.log
+
+.PHONY: cascade-sat-bench-bad
+cascade-sat-bench-bad: cascade-sat-sources $(CELL_MODELS)
+	rm -rf $(CASCADE_SAT_BAD)
+	mkdir -p $(CASCADE_SAT_BAD)
+	cp -r $(CASCADE_SAT)/rtl $(CASCADE_SAT)/model $(CASCADE_SAT_BAD)/
+	patch -p1 -s --fuzz=0 -d $(CASCADE_SAT_BAD) < tests/cases/cascade_sat_top_edge.patch
+	verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+		--top-module valleybrook_tb -o bench --Mdir $(CASCADE_SAT_BAD)/obj $(CELL_MODELS) \
+		$(patsubst $(CASCADE_SAT)/%,$(CASCADE_SAT_BAD)/%,$(CASCADE_SAT_RTL)) \
+		$(CASCADE_SAT_BAD)/model/fakeram_256x64.sv $(CASCADE_SAT_BAD)/model/valleybrook_model.sv \
+		tb/valleybrook_tb.sv > $(CASCADE_SAT_BAD)/build.log 2>&1 || { tail -20 $(CASCADE_SAT_BAD)/build.log; exit 1; }
+	$(CASCADE_SAT_BAD)/obj/bench +test=cascade_sat +period_ns=0.8138 > $(CASCADE_SAT_BAD_LOG) 2>&1 || true
+	@grep '^MISMATCH' $(CASCADE_SAT_BAD_LOG) | head -5
+	@if grep -q '^BENCH FAIL' $(CASCADE_SAT_BAD_LOG) && \
+		grep -q '^MISMATCH .* with every sum at a limit, expected CASCADE_SAT 0x00$$' $(CASCADE_SAT_BAD_LOG); then \
+		echo "cascade-sat-bench-bad: the run failed on the shared fault, as it must"; \
+	else echo "cascade-sat-bench-bad: the shared fault was not caught"; exit 1; fi
+
 # own checks against the project's own bad inputs: each must fail
 check-cases:
 	! $(OPENROAD_PYTHON) scripts/check_m7_tracks.py -- --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef tests/cases/m7_track_bad.def
