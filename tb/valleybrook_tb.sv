@@ -2133,6 +2133,13 @@ module valleybrook_tb;
       expect_saturation($sformatf("after beam %0d clamped", b), beams_below(b), 0, 6'h3F);
     end
 
+    // writes to other clk-side targets with ones in 23:16, and reads of STATUS, leave the bits alone
+    write_expect(13'h104, 32'hFFFF_FFFF, 2'b10);
+    write_expect(NCO_FREQ + 13'h4, 32'hFFFF_FFFF, 2'b10);
+    write_weight(1, 5 * 8 + 2, 64'hFFFF_FFFF_FFFF_FFFF);
+    expect_saturation("after writes elsewhere", 8'hFF, 0, 6'h3F);
+    expect_saturation("read again", 8'hFF, 0, 6'h3F);
+
     // W1C of half the bits, a write of zeros and one of the other sticky bits
     clear_saturation(8'h5A, 0);
     expect_saturation("after clearing 0x5A", 8'hA5, 0, 6'h3F);
