@@ -77,6 +77,68 @@ foreach net [$block getNets] {
 }
 puts "route_touched: $held nets held with $held_shapes shapes, [dict size $touched] nets to route"
 
+# Clock spacing for new wires
+# The held clock nets have lost their spacing rule, so the router would keep
+# only the default spacing to them. Each held clock shape on the signal layers
+# therefore gets a copy grown by the clock rule's spacing less the default, and
+# a new wire at default spacing from that copy keeps the clock spacing. A rule
+# on the touched nets would do the same to every neighbour, which blocks pin
+# access in the dense rows. The copies exist only in this session.
+set tech [[ord::get_db] getTech]
+set clock_rule ""
+foreach rule [$block getNonDefaultRules] {
+    if {[string match CTS_NDR_* [$rule getName]]} {
+        set clock_rule $rule
+        break
+    }
+}
+if {$clock_rule eq ""} { error "route_touched: no CTS_NDR_* rule in $patched_def" }
+set growth {}
+set in_range 0
+foreach layer [$tech getLayers] {
+    if {[$layer getName] eq $signal_layer_bottom} { set in_range 1 }
+    if {$in_range && [$layer getType] eq "ROUTING"} {
+        set layer_rule [$clock_rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} { error "route_touched: [$clock_rule getName] has no rule on [$layer getName]" }
+        dict set growth [$layer getName] [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+        puts "route_touched: [$layer getName] clock spacing [$layer_rule getSpacing], default [$layer getSpacing]"
+    }
+    if {[$layer getName] eq $signal_layer_top} break
+}
+
+set grown 0
+set clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $touched [$net getName]]} continue
+    incr clock_nets
+    foreach special_wire [$net getSWires] {
+        set boxes {}
+        foreach box [$special_wire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                lassign [$box getViaXY] x y
+                foreach via_box [$via getBoxes] {
+                    lappend boxes [list [$via_box getTechLayer] [expr {[$via_box xMin] + $x}] [expr {[$via_box yMin] + $y}] \
+                        [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]]
+                }
+            } else {
+                lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        foreach item $boxes {
+            lassign $item layer x1 y1 x2 y2
+            if {$layer eq "NULL" || ![dict exists $growth [$layer getName]]} continue
+            set extra [dict get $growth [$layer getName]]
+            odb::dbSBox_create $special_wire $layer [expr {$x1 - $extra}] [expr {$y1 - $extra}] \
+                [expr {$x2 + $extra}] [expr {$y2 + $extra}] NONE
+            incr grown
+        }
+    }
+}
+if {!$clock_nets} { error "route_touched: no clock net in $patched_def" }
+puts "route_touched: $grown shapes of $clock_nets clock nets grown to the clock spacing"
+
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $route_layer_adjustment
 global_route -verbose

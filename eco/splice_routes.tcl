@@ -104,5 +104,12 @@ foreach name $names {
 }
 puts "splice_routes: wires of [llength $names] nets copied"
 
+# The base carries no rule on any net, and the copy must add none.
+set ruled {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { lappend ruled [$net getName] }
+}
+if {[llength $ruled]} { error "splice_routes: [llength $ruled] nets carry a non-default rule: [lrange $ruled 0 9]" }
+
 write_db $eco_build/final.odb
 write_def $eco_build/final.def
