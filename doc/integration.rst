@@ -443,6 +443,12 @@ while the ECO keeps its start. Delete the folder to start again from a new base.
    * - splice
      - ``eco/splice_routes.tcl``, then ``scripts/check_metal_eco.py`` and the M7 track check
      - ``final.odb``, ``final.def``
+   * - clock spacing
+     - ``scripts/check_clock_spacing.py``
+     - ``reports/clock_spacing.rpt``
+   * - router DRC
+     - ``eco/touched_drc.tcl``
+     - ``reports/touched_drc.rpt``
    * - timing
      - ``eco/metal_eco_reports.tcl``, then ``flow/clock_slew.tcl`` at SS and TT
      - ``final.spef``, ``reports/``
@@ -468,15 +474,34 @@ trunks included, even when they are FIXED or dont_touch. The route step therefor
 reads the patched DEF into a scratch session and turns every net outside the change
 into a special net, with each of its segments, vias and patches as a special wire.
 Global and detailed routing then see only the touched nets, on M2 to M7, and take the
-held shapes as fixed metal. Clock nets keep their wires and their non-default rule,
-unlike in the base flow's own ECO stage. Note that a new wire keeps only the default
-spacing to a held clock wire, because a special net carries no non-default rule. The
-kit's deck does not know the rule either, so this is a margin and not a violation.
+held shapes as fixed metal. Clock nets keep their wires, unlike in the base flow's own
+ECO stage, but a special net carries no non-default rule, so the router would keep only
+the default spacing to a clock wire. Each held clock shape on M2 to M7, via enclosures
+included, therefore gets a copy in the scratch session grown by the clock rule's
+spacing less the default (18 nm on M2 and M3, 24 nm on M4 and M5, 32 nm on M6 and M7).
+A new wire at default spacing from the copy keeps the clock spacing from the wire. We
+tried a spacing rule on the touched nets first, but it asks the same spacing from every
+neighbour, and on the trial the router was left with 45 markers on M2 and M3 at the
+pins. The reserved M7 tracks stay blocked through the DEF's blockages, as before.
 The scratch DEF is only a carrier: the splice step copies the touched nets' new wires by name into ``patched.odb`` and writes the final
 database. ``scripts/check_metal_eco.py`` then compares ``start.def`` with
 ``final.def`` and fails on any changed component, pin, supply or blockage, and on any
 net outside ``touched_nets.txt`` with a new wire or connection. ``make eco-check-bad``
 plants a moved filler and a shifted wire in a copy and expects both to be reported.
+The final database carries no non-default rule on any net, and the splice step fails
+if one appears.
+
+Two more checks read the final database. ``scripts/check_clock_spacing.py`` measures,
+on each layer from M2 to M7, the smallest edge-to-edge distance from a touched net's
+wires and vias to any other clock net's wires and vias, and fails below the spacing of
+the ``CTS_NDR_*`` rules that the database still defines. Clock nets are those of type
+CLOCK together with every net that the tree reaches from a clock pin, and on the base
+the two sets are the same 1,262 nets. ``eco/touched_drc.tcl`` has the detailed router
+check every touched net's bounding box, grown by 1 um, because sign-off's DRC reads
+only some windows and the new wires are copied in by script. It passes on 0 markers.
+``make eco-spacing-bad`` plants a touched wire 28 nm from a clock wire on M2 and
+expects the spacing check to fail, and ``make eco-drc-bad`` plants one at 9 nm and
+expects router markers.
 
 Sign-off and hand-off
 ~~~~~~~~~~~~~~~~~~~~~

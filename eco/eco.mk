@@ -14,7 +14,7 @@ ECO_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
 ECO_ENVIRONMENT = ECO_BUILD=$(ECO_BUILD) ECO_CHANGE=$(ECO_CHANGE) ECO_LEFS='$(ECO_LEFS)'
 
-.PHONY: metal-eco eco-check-bad eco-signoff
+.PHONY: metal-eco eco-check-bad eco-spacing-bad eco-drc-bad eco-signoff
 
 # Start
 # The base's database, parasitics and netlist are copied once and never
@@ -60,7 +60,22 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(ECO_BUILD)/reports/clock_slew.r
 		> $(ECO_LOGS)/gds.log 2>&1 || { cat $(ECO_LOGS)/gds.log; exit 1; }
 	@tail -1 $(ECO_LOGS)/gds.log
 
-metal-eco: $(ECO_BUILD)/final.gds
+# New wires against the clock tree's spacing, from the rule's definition
+$(ECO_BUILD)/reports/clock_spacing.rpt: $(ECO_BUILD)/final.odb scripts/check_clock_spacing.py
+	$(OPENROAD_PYTHON) scripts/check_clock_spacing.py -- $(ECO_BUILD)/final.odb \
+		--touched $(ECO_BUILD)/touched_nets.txt | tee $@.part
+	mv $@.part $@
+
+# Sign-off's DRC reads only some windows, so the router's own check covers
+# every touched net's area.
+$(ECO_BUILD)/reports/touched_drc.rpt: $(ECO_BUILD)/final.odb eco/touched_drc.tcl
+	ECO_BUILD=$(ECO_BUILD) TOUCHED_DRC_DB=$(ECO_BUILD)/final.odb TOUCHED_DRC_REPORT=$@.part \
+		TOUCHED_DRC_MARKERS=$(ECO_BUILD)/reports/touched_drc \
+		$(ECO_OPENROAD) -log $(ECO_LOGS)/touched_drc.log eco/touched_drc.tcl
+	cat $@.part
+	mv $@.part $@
+
+metal-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/clock_spacing.rpt $(ECO_BUILD)/reports/touched_drc.rpt
 
 # A filler moved by one site and a held net's wire shifted must both fail the check.
 eco-check-bad: $(ECO_BUILD)/final.odb
@@ -71,6 +86,29 @@ eco-check-bad: $(ECO_BUILD)/final.odb
 	@grep -q '^FAIL cells changed: 1, FILLER' $(ECO_BUILD)/reports/faulty.rpt
 	@grep -q '^FAIL wires changed outside the change: 1, ' $(ECO_BUILD)/reports/faulty.rpt
 	@echo "check_metal_eco failed on the moved filler and the shifted wire, as it must"
+
+# A touched net's wire planted 28 nm from a clock wire on M2 must fail the spacing check.
+eco-spacing-bad: $(ECO_BUILD)/final.odb
+	$(OPENROAD_PYTHON) tests/cases/clock_spacing_faults.py -- $(ECO_BUILD)/final.odb \
+		$(ECO_BUILD)/touched_nets.txt $(ECO_BUILD)/spacing_fault.odb
+	! $(OPENROAD_PYTHON) scripts/check_clock_spacing.py -- $(ECO_BUILD)/spacing_fault.odb \
+		--touched $(ECO_BUILD)/touched_nets.txt > $(ECO_BUILD)/reports/spacing_fault.rpt
+	@cat $(ECO_BUILD)/reports/spacing_fault.rpt
+	@grep -q '^FAIL clock spacing: .* on M2' $(ECO_BUILD)/reports/spacing_fault.rpt
+	@grep -q ' 28.0 nm from ' $(ECO_BUILD)/reports/spacing_fault.rpt
+	@echo "check_clock_spacing failed on the wire planted 28 nm from a clock wire, as it must"
+
+# The same wire planted 9 nm from the clock wire, under the layer's own
+# spacing, must give the router's check a marker.
+eco-drc-bad: $(ECO_BUILD)/final.odb
+	$(OPENROAD_PYTHON) tests/cases/clock_spacing_faults.py -- $(ECO_BUILD)/final.odb \
+		$(ECO_BUILD)/touched_nets.txt $(ECO_BUILD)/drc_fault.odb --gap 9
+	! ECO_BUILD=$(ECO_BUILD) TOUCHED_DRC_DB=$(ECO_BUILD)/drc_fault.odb TOUCHED_DRC_REPORT=$(ECO_BUILD)/reports/drc_fault.rpt \
+		TOUCHED_DRC_MARKERS=$(ECO_BUILD)/reports/drc_fault \
+		$(ECO_OPENROAD) -log $(ECO_LOGS)/drc_fault.log eco/touched_drc.tcl
+	@cat $(ECO_BUILD)/reports/drc_fault.rpt
+	@grep -q '^FAIL touched DRC: [1-9]' $(ECO_BUILD)/reports/drc_fault.rpt
+	@echo "touched_drc failed on the wire planted 9 nm from a clock wire, as it must"
 
 # SIGNOFF_FLAGS takes --record, as for the base.
 eco-signoff: metal-eco
