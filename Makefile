@@ -115,8 +115,10 @@ check-spares-bad:
 # inputs. They read build/views alone, so they need views from a routed database.
 handoff-checks: check-views check-views-bad top-check top-check-bad
 
-# Floorplan, scan and spare targets, scan shift and four-state reset simulation on the routed design
-own-checks: check-m7 check-vt check-spares check-spares-bad $(BUILD)/views/valleybrook.v
+# Floorplan, scan and spare targets, the metal-only stage's own checks on planted faults,
+# scan shift and four-state reset simulation on the released database
+own-checks: check-m7 check-vt check-spares check-spares-bad eco-check-bad eco-spacing-bad eco-corner-bad \
+		$(BUILD)/views/valleybrook.v
 	$(MAKE) check-floorplan PLACED_ODB=$(RELEASE_ODB)
 	$(MAKE) scan-sim SCAN_DB=$(RELEASE_ODB)
 	$(MAKE) xprop SYNTH_NETLIST=$(BUILD)/views/valleybrook.v
@@ -125,7 +127,7 @@ own-checks: check-m7 check-vt check-spares check-spares-bad $(BUILD)/views/valle
 # SIGNOFF_FLAGS takes --record for a run whose figures go to runs/signoff.csv, or --release;
 # the sign-off command refuses the two together.
 SIGNOFF_FLAGS ?=
-signoff: final check-base cascade-sat-synth metal-eco views own-checks
+signoff: final check-base check-base-bad cascade-sat-synth metal-eco views own-checks
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Hold buffers of the final database by load, asking check, chain skew and power,

@@ -105,3 +105,54 @@ the case.
      - The hold is counted from the first strobe after the reset, and covers every
        aligned time before that strobe's period.
      - bench run ``test=reset_core``
+
+Release 1.3.1
+-------------
+
+The plan for release 1.3.1 (eight sticky cascade saturation bits in ``STATUS[23:16]``,
+built from spare cells on the 1.3 base) was read in one round against the RTL, the
+flow and the metal-only stage of release 1.3, and against the sign-off command's help.
+Four faults were shown with a failing case, and the plan was fixed for each. No
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - The spare report fails on a spare that drives a net or has an input off its
+       tie, so it fails once for every spare that the change uses, and its planted
+       faults for those two cases pass whether or not the fault lands.
+     - The report reads the used spares from the change file and holds them to the
+       nets named there, and the free ones to their tie. Its faults are planted on
+       free spares, plus one on a used spare.
+     - ``make check-spares`` and ``make check-spares-bad`` on the patched database
+   * - H2
+     - Synthesis reads the files that the design description lists in ``rtl/``. With
+       the 1.3.1 RTL in ``rtl/``, the rebuilt base already holds the new logic, and a
+       rebuild that reads 1.3 from the repository's history fails where there is none.
+     - ``rtl/`` stays as 1.3 built it. The RTL and model change is a patch under
+       ``eco/cascade_sat/``, applied to copies under ``build/``, and the release's
+       design description names the copies.
+     - the clean ``make signoff`` of the release, and the sign-off checks ``rtl`` and
+       ``equiv``
+   * - H3
+     - A rebuilt base that differs from run 20 by one legalised cell or filler gives
+       the same cell count, wire, spares and slacks, and ``[frozen]`` compares only
+       with that rebuild, so the release passes while its masks differ from 1.3.
+     - A committed fingerprint of the 1.3 base (instances with cell, place and
+       orientation, fill included, and the shapes up to M1), and ``make signoff``
+       fails if the rebuild differs.
+     - ``make check-base`` in the release build, and ``make check-base-bad`` (one
+       filler moved by one site)
+   * - H4
+     - Sign-off's DRC reads 56 of 280 windows. The new wires are routed in a scratch
+       session and copied in by script, so a spacing error on a copied wire outside
+       those windows still passes.
+     - The router's own DRC reads the patched database over every touched net's
+       bounding box, and its markers are recorded.
+     - the release run's record

@@ -21,7 +21,7 @@ ECO_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
 ECO_ENVIRONMENT = ECO_BUILD=$(ECO_BUILD) ECO_CHANGE=$(ECO_CHANGE) ECO_LEFS='$(ECO_LEFS)'
 
-.PHONY: metal-eco eco-check-bad eco-spacing-bad eco-drc-bad eco-signoff
+.PHONY: metal-eco eco-check-bad eco-spacing-bad eco-drc-bad eco-corner-bad eco-signoff
 
 # Start
 # The base's database, parasitics and netlist are copied once and never
@@ -37,15 +37,30 @@ $(ECO_BUILD)/start.odb: | $(ECO_BASE)/final.gds $(if $(filter $(FLOW_BUILD),$(EC
 $(ECO_BUILD)/patched.odb: $(ECO_BUILD)/start.odb eco/metal_eco.tcl $(ECO_CHANGE) $(wildcard $(dir $(ECO_CHANGE))change.txt) $(STAGE_COMMON)
 	$(ECO_ENVIRONMENT) $(ECO_OPENROAD) -log $(ECO_LOGS)/metal_eco.log eco/metal_eco.tcl
 
-# Touched nets routed in a scratch session from the DEF, every other net held
-$(ECO_BUILD)/routed.def: $(ECO_BUILD)/patched.odb eco/route_touched.tcl flow/settings.tcl
-	ECO_LEFS='$(ECO_LEFS)' ECO_PATCHED_DEF=$(ECO_BUILD)/patched.def ECO_TOUCHED=$(ECO_BUILD)/touched_nets.txt \
-	ECO_ROUTED_DEF=$@ \
-		$(ECO_OPENROAD) -log $(ECO_LOGS)/route_touched.log eco/route_touched.tcl
+# Route and splice
+# The touched nets are routed in a scratch session from the DEF, every other net
+# held, and their new wires spliced into the patched database. The router does not
+# apply the convex corner rule against held shapes, so each pass ends with the
+# corner check, whose violations become keepouts for the next pass.
+CORNER_CHECK = $(OPENROAD_PYTHON) scripts/check_corner_spacing.py --
+ECO_ROUTE_PASSES := 4
 
-# New wires spliced into the patched database, then held to the start
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/routed.def eco/splice_routes.tcl scripts/check_metal_eco.py
-	$(ECO_ENVIRONMENT) $(ECO_OPENROAD) -log $(ECO_LOGS)/splice_routes.log eco/splice_routes.tcl
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/patched.odb eco/route_touched.tcl eco/splice_routes.tcl flow/settings.tcl \
+		scripts/check_corner_spacing.py scripts/check_metal_eco.py
+	rm -f $(ECO_BUILD)/keepouts.txt $(ECO_BUILD)/reports/corner_spacing_*.rpt
+	touch $(ECO_BUILD)/keepouts.txt
+	for pass in $$(seq $(ECO_ROUTE_PASSES)); do \
+		ECO_LEFS='$(ECO_LEFS)' ECO_PATCHED_DEF=$(ECO_BUILD)/patched.def ECO_TOUCHED=$(ECO_BUILD)/touched_nets.txt \
+		ECO_ROUTED_DEF=$(ECO_BUILD)/routed.def ECO_KEEPOUTS=$(ECO_BUILD)/keepouts.txt \
+			$(ECO_OPENROAD) -log $(ECO_LOGS)/route_touched_$$pass.log eco/route_touched.tcl || exit 1; \
+		$(ECO_ENVIRONMENT) $(ECO_OPENROAD) -log $(ECO_LOGS)/splice_routes_$$pass.log eco/splice_routes.tcl || exit 1; \
+		if $(CORNER_CHECK) $@ --touched $(ECO_BUILD)/touched_nets.txt --keepouts $(ECO_BUILD)/keepouts.txt \
+			> $(ECO_BUILD)/reports/corner_spacing_$$pass.rpt 2>&1; then \
+			cp $(ECO_BUILD)/reports/corner_spacing_$$pass.rpt $(ECO_BUILD)/reports/corner_spacing.rpt; break; fi; \
+		grep '^check_corner_spacing: M\|^FAIL' $(ECO_BUILD)/reports/corner_spacing_$$pass.rpt; \
+		if [ $$pass = $(ECO_ROUTE_PASSES) ]; then rm -f $@; exit 1; fi; \
+	done
+	grep '^check_corner_spacing' $(ECO_BUILD)/reports/corner_spacing.rpt
 	python3 scripts/check_metal_eco.py --touched $(ECO_BUILD)/touched_nets.txt \
 		$(ECO_BUILD)/start.def $(ECO_BUILD)/final.def | tee $(ECO_BUILD)/reports/check_metal_eco.rpt
 	$(M7_CHECK) $@ | tee $(ECO_BUILD)/reports/final.m7.rpt
@@ -93,6 +108,17 @@ eco-check-bad: $(ECO_BUILD)/final.odb
 	@grep -q '^FAIL cells changed: 1, FILLER' $(ECO_BUILD)/reports/faulty.rpt
 	@grep -q '^FAIL wires changed outside the change: 1, ' $(ECO_BUILD)/reports/faulty.rpt
 	@echo "check_metal_eco failed on the moved filler and the shifted wire, as it must"
+
+# A touched wire planted diagonally within 20 nm of a held wire's corner on M3 must
+# fail the corner check.
+eco-corner-bad: $(ECO_BUILD)/final.odb
+	$(OPENROAD_PYTHON) tests/cases/corner_spacing_faults.py -- $(ECO_BUILD)/final.odb \
+		$(ECO_BUILD)/touched_nets.txt $(ECO_BUILD)/corner_fault.odb $(ECO_BUILD)/corner_fault_nets.txt
+	! $(CORNER_CHECK) $(ECO_BUILD)/corner_fault.odb --touched $(ECO_BUILD)/corner_fault_nets.txt \
+		> $(ECO_BUILD)/reports/corner_fault.rpt
+	@cat $(ECO_BUILD)/reports/corner_fault.rpt
+	@grep -q '^  M3 [0-9.]* nm: corner_fault and ' $(ECO_BUILD)/reports/corner_fault.rpt
+	@echo "check_corner_spacing failed on the planted corner, as it must"
 
 # A touched net's wire planted 28 nm from a clock wire on M2 must fail the spacing check.
 eco-spacing-bad: $(ECO_BUILD)/final.odb

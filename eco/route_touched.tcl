@@ -139,6 +139,25 @@ foreach net [$block getNets] {
 if {!$clock_nets} { error "route_touched: no clock net in $patched_def" }
 puts "route_touched: $grown shapes of $clock_nets clock nets grown to the clock spacing"
 
+# Keepouts from earlier passes
+# The router does not apply the convex corner rule against held shapes, so each
+# held corner that a new wire came too close to in an earlier pass is blocked by a
+# small obstruction here (scripts/check_corner_spacing.py writes them).
+set keepouts 0
+if {[info exists ::env(ECO_KEEPOUTS)] && [file exists $::env(ECO_KEEPOUTS)]} {
+    set channel [open $::env(ECO_KEEPOUTS)]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] != 5} continue
+        lassign $line name x1 y1 x2 y2
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} { error "route_touched: keepout on unknown layer $name" }
+        odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+        incr keepouts
+    }
+    close $channel
+}
+puts "route_touched: $keepouts corner keepouts"
+
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $route_layer_adjustment
 global_route -verbose
