@@ -8,14 +8,16 @@ delivers the beams of all 64 antennas. These notes cover what the chain's owner 
 to place, clock, power and bring up the slices. Behaviour is in the specification and
 the ports and registers in the interface specification.
 
-The block is not signed off yet. Every figure below names the run it comes from, and
-the final sign-off run will replace them.
+These notes describe release 1.3.1, the 1.3 base with the cascade saturation status
+added in the metal layers alone (Cascade saturation status, below). Every figure names
+the run that made it.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database
-(``build/flow/final.odb``) into ``build/views/``:
+``make views`` builds the hand-off views from the released database, the patched
+database of the metal-only change (``build/eco_cascade_sat/final.odb``), into
+``build/views/``:
 
 .. list-table::
    :header-rows: 1
@@ -283,6 +285,35 @@ its registers and weights kept. ``axil_rst_n`` alone returns the registers to th
 defaults, so the slice passes the cascade through until software writes
 ``CASCADE_LAG`` and the rest again and sets ``COMBINE_EN``.
 
+Cascade saturation status
+-------------------------
+
+Each slice adds its own sum of a beam to the partial sum from the west and clamps the
+27-bit result to 26 bits on its way east. Release 1.3.1 reports every clamp in
+``STATUS[23:16]`` (``CASCADE_SAT``), one bit a beam, so software can tell which beam
+overflowed in which slice and turn that beam's weights down there or upstream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Access
+     - Set when
+   * - 16 + b
+     - ``CASCADE_SAT[b]``
+     - W1C, sticky
+     - a valid beat of beam b leaves on ``cas_out`` with its I or its Q clamped
+
+The bits behave exactly like ``STATUS[5:0]``. They are cleared by ``rst_n`` and by a
+write of 1, an event in the cycle of the clear sets the bit again, and an event shows
+in a ``STATUS`` read whose handshake comes 32 or more ``clk`` cycles after it. A sum of
++2^25 - 1 or -2^25 passes unclamped, and one step beyond is clamped. A slice in
+pass-through (``COMBINE_EN`` at 0, or unaligned) adds nothing, so its bits stay 0. For
+example, a read of 0x0012_0100 from slice 5 says that beams 1 and 4 clamped in slice 5
+since the last clear, and that the slice is aligned. ``IDENT`` still reads revision
+0x01, so software must not take the bits' presence from it.
+
 Power
 -----
 
@@ -421,12 +452,14 @@ reconnect cells that are already placed, so every new gate comes from the spare 
 cluster and its outputs are open until a change takes it. Spare flops sit on the scan
 chains like any other flop.
 
-``make metal-eco`` builds the trial change ``eco/trial_change.tcl`` into
-``build/eco_trial/``. ``ECO_NAME`` selects another change (``eco/NAME_change.tcl``,
-built into ``build/eco_NAME/``), and ``ECO_BASE`` the base's build folder
-(``build/flow`` by default). The first step copies the base's ``final.odb``,
+``make metal-eco`` builds the release's change, ``eco/cascade_sat/``, into
+``build/eco_cascade_sat/``. ``ECO_NAME=trial`` builds the trial of release 1.3
+(``eco/trial_change.tcl``) into ``build/eco_trial/``, and ``ECO_BASE`` names the base's
+build folder (``build/flow`` by default). The first step copies the base's ``final.odb``,
 ``eco.spef`` and ``synth.v`` into the ECO's folder, once, so the base build can move on
-while the ECO keeps its start. Delete the folder to start again from a new base.
+while the ECO keeps its start. Delete the folder to start again from a new base. A base
+built in ``build/flow`` must first match the committed fingerprint of release 1.3
+(``make check-base``, see Function changes below).
 
 .. list-table::
    :header-rows: 1
@@ -435,20 +468,16 @@ while the ECO keeps its start. Delete the folder to start again from a new base.
      - Script
      - Writes
    * - change
-     - ``eco/metal_eco.tcl`` with the change file
+     - ``eco/metal_eco.tcl`` with the change script
      - ``start.def``, ``patched.odb``, ``patched.def``, ``touched_nets.txt``
    * - route
-     - ``eco/route_touched.tcl``, a scratch session from ``patched.def``
-     - ``routed.def``
-   * - splice
-     - ``eco/splice_routes.tcl``, then ``scripts/check_metal_eco.py`` and the M7 track check
-     - ``final.odb``, ``final.def``
-   * - clock spacing
-     - ``scripts/check_clock_spacing.py``
-     - ``reports/clock_spacing.rpt``
-   * - router DRC
-     - ``eco/touched_drc.tcl``
-     - ``reports/touched_drc.rpt``
+     - ``eco/route_touched.tcl``, a scratch session from ``patched.def``, then
+       ``eco/splice_routes.tcl`` and ``scripts/check_corner_spacing.py``, up to four passes
+     - ``routed.def``, ``final.odb``, ``final.def``, ``keepouts.txt``
+   * - checks
+     - ``scripts/check_metal_eco.py``, the M7 track check,
+       ``scripts/check_clock_spacing.py``, ``eco/touched_drc.tcl``
+     - ``reports/``
    * - timing
      - ``eco/metal_eco_reports.tcl``, then ``flow/clock_slew.tcl`` at SS and TT
      - ``final.spef``, ``reports/``
@@ -457,14 +486,11 @@ while the ECO keeps its start. Delete the folder to start again from a new base.
      - ``final.gds``
 
 The change step times the base with its extracted parasitics at SS and FF, so a change
-can choose nets by slack. The trial looks for a spare BUFx2 or BUFx4 (``spare_*``) and
-the nearest net within 30 um whose every pin has 100 ps of setup slack at SS and 20 ps
-of hold slack at FF. It takes the spare's input off its tie and puts the spare between
-the net's driver and its nearest load. A base without spares (releases 1.0 to 1.2) takes the
-development path instead: a buffer on such a net is bypassed, its loads move to its
-input net, and the freed buffer serves as the spare. Every net whose pins change, and
-every new net, is a touched net and loses its wires. The step stops if any cell was
-added, removed, resized or moved.
+can choose nets by slack. Every net whose pins change, and every new net, is a touched
+net and loses its wires. The step stops if any cell was added, removed, resized or
+moved. The trial of release 1.3 puts a spare BUFx2 or BUFx4 between a net's driver and
+its nearest load, on a net within 30 um whose every pin has 100 ps of setup slack at SS
+and 20 ps of hold slack at FF.
 
 Held nets
 ~~~~~~~~~
@@ -483,8 +509,19 @@ A new wire at default spacing from the copy keeps the clock spacing from the wir
 tried a spacing rule on the touched nets first, but it asks the same spacing from every
 neighbour, and on the trial the router was left with 45 markers on M2 and M3 at the
 pins. The reserved M7 tracks stay blocked through the DEF's blockages, as before.
-The scratch DEF is only a carrier: the splice step copies the touched nets' new wires by name into ``patched.odb`` and writes the final
-database. ``scripts/check_metal_eco.py`` then compares ``start.def`` with
+The scratch DEF is only a carrier: the splice step copies the touched nets' new wires
+by name into ``patched.odb`` and writes the final database.
+
+The router does not apply the kit's convex corner rule (20 nm corner to corner on M2
+and M3) between a new wire and a held shape. On the first route of the release's
+change, sign-off's routing check found 40 such corners, all between a new wire and a
+held one (run 22). Each pass of the route step therefore ends with
+``scripts/check_corner_spacing.py`` on the spliced database, which measures every
+diagonal pair of a touched shape and a shape of another net on M2 and M3 whose facing
+corners are both convex. Each violation becomes a 6 nm square obstruction on the held
+corner in the next pass's scratch session, and the step fails if four passes leave any.
+``make eco-corner-bad`` plants a touched wire diagonally next to a held corner and
+expects the check to fail. ``scripts/check_metal_eco.py`` then compares ``start.def`` with
 ``final.def`` and fails on any changed component, pin, supply or blockage, and on any
 net outside ``touched_nets.txt`` with a new wire or connection. ``make eco-check-bad``
 plants a moved filler and a shifted wire in a copy and expects both to be reported.
@@ -498,7 +535,11 @@ the ``CTS_NDR_*`` rules that the database still defines. Clock nets are those of
 CLOCK together with every net that the tree reaches from a clock pin, and on the base
 the two sets are the same 1,262 nets. ``eco/touched_drc.tcl`` has the detailed router
 check every touched net's bounding box, grown by 1 um, because sign-off's DRC reads
-only some windows and the new wires are copied in by script. It passes on 0 markers.
+only some windows and the new wires are copied in by script. The router's check also
+marks end-of-line keepouts and notches within one net's own shapes, which the base
+carries on its held nets too, so it reports markers in three groups: between a touched
+net and another net, within one touched net, and among held nets alone. It fails on
+any marker of the first group.
 ``make eco-spacing-bad`` plants a touched wire 28 nm from a clock wire on M2 and
 expects the spacing check to fail, and ``make eco-drc-bad`` plants one at 9 nm and
 expects router markers.
@@ -506,14 +547,14 @@ expects router markers.
 Sign-off and hand-off
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each ECO is signed off with its own configuration, ``signoff/valleybrook_eco.toml``
-for the trial. It has the same limits, modes, macros and entries as the base, its
-files in the ECO's folder, and a ``[frozen]`` table that starts from the copied base
-database and keeps ``base_layers``, ``pins``, ``pin_order``, ``outline`` and
-``clock_tree``. ``make eco-signoff SIGNOFF_FLAGS=--record`` runs it and records its
-figures, and the hand-off views must then be written again from the ECO's database.
-The view rules still read ``build/flow/final.odb``, so that step is not yet part of
-``make``.
+The release's change is signed off by the release configuration,
+``signoff/valleybrook.toml``, so ``make signoff`` rebuilds the base, checks it against
+the 1.3 fingerprint, applies the change and signs off the patched database. Its
+``[frozen]`` table starts from the copied base database and keeps ``base_layers``,
+``pins``, ``pin_order``, ``outline`` and ``clock_tree``. The hand-off views, the top
+check, the hold census, the own checks and the layout picture all read the patched
+database (``RELEASE_ODB`` in the Makefile). The trial keeps its own configuration,
+``signoff/valleybrook_eco.toml`` (``make eco-signoff ECO_NAME=trial``).
 
 A metal-only change may not touch a cell's Vt or size, any placement, the fill or the
 layers up to M1. A Vt swap or a resize changes the implant or the diffusion, so it is
@@ -522,14 +563,60 @@ a full ECO through the base flow.
 Function changes
 ~~~~~~~~~~~~~~~~
 
-When the function changes, the frozen RTL stays as it is and the change is a patch in
-``eco/`` that make applies to a copy of the RTL. The copy is synthesised, and the fan-in
-cones of the changed registers are copied from that netlist into the database as
-connections of spare cells. Register names are kept, so the equivalence check can
-match them, while gate and net names may differ. ``files.synth`` of the ECO's
-configuration then names the new netlist instead of the base's ``synth.v``, and the
-bench runs on the patched RTL. Logic that the change leaves without a load is
-disconnected, and its cells stay in place as new spares.
+Release 1.3.1 added the cascade saturation status this way. ``rtl/`` and ``model/``
+stay as release 1.3 built them, because ``make signoff`` rebuilds the base from
+``rtl/``. The change is a patch, ``eco/cascade_sat/function.patch``, that make applies
+to copies in ``build/cascade_sat/rtl`` and ``build/cascade_sat/model`` whenever the
+content of ``rtl/``, ``model/`` or the patch changes (``make cascade-sat-sources``). The
+release's design description, ``eco/cascade_sat/design.json``, names the copies, so the
+testbench, coverage, mutants and sign-off's ``rtl`` check run on 1.3.1. The copies are
+synthesised with the base's ORFS settings in a work folder of their own
+(``make cascade-sat-synth``), and that netlist is ``files.synth`` of the release.
+
+The 1.3.1 netlist keeps every register of the base under its name and adds the eight
+``u_status_registers.cascade_sat`` bits. The changed registers are those eight and the
+eight STATUS read-data registers ``u_status_registers.rsp_rdata[23:16]``, whose next
+state gains the new bit when STATUS is read. Their cones were mapped by hand onto the
+spare kinds, on base nets that already carry the needed signals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Base nets read
+   * - clamp, valid and beam decode
+     - 2 XOR2, 3 NOR2, 3 INV, 5 AND2, then 8 AND2 (one a beam)
+     - QN of ``sum_i_q[26:25]``, ``sum_q_q[26:25]``, ``sum_valid_q``, ``sum_beam_q[2:0]``
+   * - each status bit b
+     - NAND2 (not cleared), INV (state), AOI21, NOR2 (reset), SDFHx1 (register)
+     - the sticky bits' clear condition, ``wt_wdata[16+b]``, the status reset
+   * - each read-data bit
+     - 2 AND2 (a STATUS read, shared), then one AO22 a bit on the old next-state net
+     - the STATUS address decode, the WEIGHT state
+   * - shared fan-out
+     - 2 BUFx4 (clear condition, reset)
+     -
+
+``eco/cascade_sat/map_spares.py`` picks each spare by place, nearest to the mean of its
+inputs and loads, the bits' own gates first from their register backwards, and writes
+``eco/cascade_sat/change.txt``: every used spare with the net on each pin that the
+change sets, and the eight read-data registers' D pins as ``rewire`` lines. The
+registers are spare scan flops on leaves of the ungated ``clk`` tree and keep their
+clock, their chain and their place in it. ``eco/cascade_sat/apply_change.tcl`` applies
+the file in the change step. The spares keep their names, and the equivalence check
+matches them with the synthesised registers without any rename.
+``scripts/spare_report.py --change`` holds each used spare to the nets named in the
+file, every free spare to its tie, and reports both by kind and cluster.
+
+``[frozen]`` compares the patched database only with the base that the same run
+rebuilt, and a base that differs from release 1.3 by one legalised cell or filler
+gives the same slacks and counts. ``eco/base_1_3.fingerprint`` therefore holds the
+hashes of every instance with its master, place and orientation (fill, taps and spares
+included) and of the shapes up to M1, written by ``scripts/base_fingerprint.py`` from
+the database of run 20. ``make check-base`` compares the rebuilt
+``build/flow/final.odb`` with it before the change starts, and ``make check-base-bad``
+moves one filler by one site in a copy and expects the check to fail.
 
 SRAM model
 ----------

@@ -106,7 +106,47 @@ foreach layer [$tech getLayers] {
     if {[$layer getName] eq $signal_layer_top} break
 }
 
+# Pin landings of the touched nets
+# A touched net must land on its pins where they are, and at some of them the base
+# routed a clock wire at default spacing. A clock shape on M2 or M3 that comes
+# within the landing reach of such a pin is held without its grown copy, or the
+# router finds no room for the landing at all. The spacing check reports those
+# places apart.
+set landing_reach 60
+set landing_layers {M2 M3}
+set landings {}
+dict for {name _} $touched {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set box [$iterm getBBox]
+        lappend landings [list [expr {[$box xMin] - $landing_reach}] [expr {[$box yMin] - $landing_reach}] \
+            [expr {[$box xMax] + $landing_reach}] [expr {[$box yMax] + $landing_reach}]]
+    }
+}
+set landing_bins {}
+foreach landing $landings {
+    lassign $landing x1 y1 x2 y2
+    for {set column [expr {$x1 / 1000}]} {$column <= $x2 / 1000} {incr column} {
+        for {set row [expr {$y1 / 1000}]} {$row <= $y2 / 1000} {incr row} {
+            dict lappend landing_bins $column,$row $landing
+        }
+    }
+}
+proc near_landing {x1 y1 x2 y2} {
+    global landing_bins
+    for {set column [expr {$x1 / 1000}]} {$column <= $x2 / 1000} {incr column} {
+        for {set row [expr {$y1 / 1000}]} {$row <= $y2 / 1000} {incr row} {
+            if {![dict exists $landing_bins $column,$row]} continue
+            foreach landing [dict get $landing_bins $column,$row] {
+                lassign $landing lx1 ly1 lx2 ly2
+                if {$x1 < $lx2 && $x2 > $lx1 && $y1 < $ly2 && $y2 > $ly1} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
 set grown 0
+set spared 0
 set clock_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [dict exists $touched [$net getName]]} continue
@@ -130,6 +170,10 @@ foreach net [$block getNets] {
             lassign $item layer x1 y1 x2 y2
             if {$layer eq "NULL" || ![dict exists $growth [$layer getName]]} continue
             set extra [dict get $growth [$layer getName]]
+            if {[$layer getName] in $landing_layers && [near_landing $x1 $y1 $x2 $y2]} {
+                incr spared
+                continue
+            }
             odb::dbSBox_create $special_wire $layer [expr {$x1 - $extra}] [expr {$y1 - $extra}] \
                 [expr {$x2 + $extra}] [expr {$y2 + $extra}] NONE
             incr grown
@@ -137,7 +181,7 @@ foreach net [$block getNets] {
     }
 }
 if {!$clock_nets} { error "route_touched: no clock net in $patched_def" }
-puts "route_touched: $grown shapes of $clock_nets clock nets grown to the clock spacing"
+puts "route_touched: $grown shapes of $clock_nets clock nets grown to the clock spacing, $spared left at default spacing beside a pin landing"
 
 # Keepouts from earlier passes
 # The router does not apply the convex corner rule against held shapes, so each

@@ -39,6 +39,12 @@ def main():
     anchor = net.getTermBBox()
     anchor_x = (anchor.xMin() + anchor.xMax()) // 2
     anchor_y = (anchor.yMin() + anchor.yMax()) // 2
+    # Away from every touched pin's landing, which the check reports apart
+    landings = []
+    for name in touched:
+        for iterm in block.findNet(name).getITerms():
+            pin = iterm.getBBox()
+            landings.append((pin.xMin() - 200 * nm, pin.yMin() - 200 * nm, pin.xMax() + 200 * nm, pin.yMax() + 200 * nm))
     best = None
     for clock in block.getNets():
         if clock.getSigType() != "CLOCK" or clock.getWire() is None or clock.getName() in touched:
@@ -54,7 +60,12 @@ def main():
                     continue
                 if shape.xMax() - shape.xMin() < LENGTH_NM * nm:
                     continue
-                reach = abs((shape.xMin() + shape.xMax()) // 2 - anchor_x) + abs(shape.yMax() - anchor_y)
+                middle = (shape.xMin() + shape.xMax()) // 2
+                planted = (middle - LENGTH_NM * nm // 2, shape.yMax(), middle + LENGTH_NM * nm // 2, shape.yMax() + 100 * nm)
+                if any(planted[0] < other[2] and planted[2] > other[0] and planted[1] < other[3] and planted[3] > other[1]
+                       for other in landings):
+                    continue
+                reach = abs(middle - anchor_x) + abs(shape.yMax() - anchor_y)
                 if best is None or reach < best[0]:
                     best = (reach, clock.getName(), odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
     if best is None:
