@@ -39,7 +39,7 @@ def read_change(path):
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if fields and not fields[0].startswith("#"):
+            if fields and not fields[0].startswith("#") and fields[0] != "rewire":
                 used[fields[0]] = [field.split("=", 1) for field in fields[3:]]
     return used
 
