@@ -518,8 +518,8 @@ change, sign-off's routing check found 40 such corners, all between a new wire a
 held one (run 22). Each pass of the route step therefore ends with
 ``scripts/check_corner_spacing.py`` on the spliced database, which measures every
 diagonal pair of a touched shape and a shape of another net on M2 and M3 whose facing
-corners are both convex. Each violation becomes a 6 nm square obstruction on the held
-corner in the next pass's scratch session, and the step fails if four passes leave any.
+corners are both convex. Each violation becomes a 1 nm obstruction 2 nm diagonally
+off the held corner, towards the new wire, in the next pass's scratch session, and the step fails if eight passes leave any.
 ``make eco-corner-bad`` plants a touched wire diagonally next to a held corner and
 expects the check to fail. ``scripts/check_metal_eco.py`` then compares ``start.def`` with
 ``final.def`` and fails on any changed component, pin, supply or blockage, and on any

@@ -43,7 +43,7 @@ $(ECO_BUILD)/patched.odb: $(ECO_BUILD)/start.odb eco/metal_eco.tcl $(ECO_CHANGE)
 # apply the convex corner rule against held shapes, so each pass ends with the
 # corner check, whose violations become keepouts for the next pass.
 CORNER_CHECK = $(OPENROAD_PYTHON) scripts/check_corner_spacing.py --
-ECO_ROUTE_PASSES := 4
+ECO_ROUTE_PASSES := 8
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/patched.odb eco/route_touched.tcl eco/splice_routes.tcl flow/settings.tcl \
 		scripts/check_corner_spacing.py scripts/check_metal_eco.py

@@ -111,5 +111,31 @@ foreach net [$block getNets] {
 }
 if {[llength $ruled]} { error "splice_routes: [llength $ruled] nets carry a non-default rule: [lrange $ruled 0 9]" }
 
+# Corner patches from the previous pass's corner check
+# Each lengthens a touched shape so that it runs alongside the held shape that its
+# corner came too close to. A path of one point, inside the patch, carries it.
+set patches 0
+if {[file exists $eco_build/keepouts.txt]} {
+    set channel [open $eco_build/keepouts.txt]
+    foreach line [split [read $channel] \n] {
+        if {[lindex $line 0] ne "PATCH"} continue
+        lassign $line _ layer_name net_name x1 y1 x2 y2
+        set net [$block findNet $net_name]
+        set layer [$tech findLayer $layer_name]
+        if {$net eq "NULL" || $layer eq "NULL" || [$net getWire] eq "NULL"} { error "splice_routes: bad patch $line" }
+        set x [expr {($x1 + $x2) / 2}]
+        set y [expr {($y1 + $y2) / 2}]
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        $encoder newPath $layer ROUTED
+        $encoder addPoint $x $y
+        $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+        $encoder end
+        incr patches
+    }
+    close $channel
+}
+puts "splice_routes: $patches corner patches"
+
 write_db $eco_build/final.odb
 write_def $eco_build/final.def

@@ -6,8 +6,8 @@
 #
 # The router in the scratch session holds every other net as special wiring and does
 # not apply the kit's convex corner rule against those shapes, so a new wire can end
-# diagonally next to a held one. Each violation is written as a keepout on the held
-# corner, for the next routing pass.
+# diagonally next to a held one. Each violation is written as a patch on the touched
+# shape or a keepout beside the held corner, for the next pass.
 
 import argparse
 import math
@@ -22,7 +22,11 @@ from check_clock_spacing import via_boxes, wire_boxes  # noqa: E402
 # LEF58_CORNERSPACING CONVEXCORNER of the kit's technology LEF
 CORNER_NM = {"M2": 20, "M3": 20}
 BIN_NM = 1000
-KEEPOUT_NM = 3
+# A keepout is a 1 nm square whose near corner lies this far from the held corner,
+# diagonally towards the new shape. The router keeps 18 nm from it, which puts a
+# new corner on the next track more than 20 nm from the held one, and it blocks
+# the track beside the held line end only there.
+KEEPOUT_OFFSET_NM = 2
 
 
 def parse_arguments():
@@ -34,7 +38,7 @@ def parse_arguments():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--touched", required=True)
     parser.add_argument("--keepouts", help="file to which a keepout is appended for each violation")
-    parser.add_argument("--max-report", type=int, default=20)
+    parser.add_argument("--max-report", type=int, default=100)
     return parser.parse_args(argv)
 
 
@@ -152,21 +156,45 @@ def main():
                                 continue
                             if not convex(other, far, shapes[(other_name, layer)]):
                                 continue
-                            violations.append((layer, gap / nm, name, other_name, far[:2]))
+                            violations.append((layer, gap / nm, name, other_name, far, box, other))
 
     print("check_corner_spacing: %s, %d touched nets, %d diagonal pairs within reach"
           % (arguments.layout, len(touched), checked))
     for layer, limit_nm in CORNER_NM.items():
         count = sum(1 for v in violations if v[0] == layer)
         print("check_corner_spacing: %s corner rule %d nm, %d below" % (layer, limit_nm, count))
-    for layer, gap, name, other_name, (x, y) in sorted(violations)[:arguments.max_report]:
+    for layer, gap, name, other_name, (x, y, _, _), _, _ in sorted(violations)[:arguments.max_report]:
         print("  %s %.1f nm: %s and %s at %.3f %.3f um" % (layer, gap, name, other_name, x / (1000 * nm), y / (1000 * nm)))
 
+    # Fixes for the next pass
+    # Where the two shapes stand at least the layer's spacing apart on one axis, the
+    # touched shape is lengthened on the other axis by a patch until it runs 2 nm
+    # alongside the held one, so that the pair is held to the plain spacing, which it
+    # keeps. Otherwise a keepout goes beside the held corner for the next route.
     if arguments.keepouts:
-        grow = KEEPOUT_NM * nm
+        near = KEEPOUT_OFFSET_NM * nm
         with open(arguments.keepouts, "a") as stream:
-            for layer, _, _, _, (x, y) in violations:
-                stream.write("%s %d %d %d %d\n" % (layer, x - grow, y - grow, x + grow, y + grow))
+            for layer, _, name, _, (x, y, sx, sy), box, other in violations:
+                spacing = db.getTech().findLayer(layer).getSpacing()
+                dx = max(other[0] - box[2], box[0] - other[2])
+                dy = max(other[1] - box[3], box[1] - other[3])
+                patch = None
+                if dx >= spacing:
+                    if other[1] >= box[3]:
+                        patch = (box[0], box[3] - nm, box[2], other[1] + 2 * nm)
+                    else:
+                        patch = (box[0], other[3] - 2 * nm, box[2], box[1] + nm)
+                elif dy >= spacing:
+                    if other[0] >= box[2]:
+                        patch = (box[2] - nm, box[1], other[0] + 2 * nm, box[3])
+                    else:
+                        patch = (other[2] - 2 * nm, box[1], box[0] + nm, box[3])
+                if patch is not None:
+                    stream.write("PATCH %s %s %d %d %d %d\n" % (layer, name, *patch))
+                    continue
+                xs = sorted((x + sx * near, x + sx * (near + nm)))
+                ys = sorted((y + sy * near, y + sy * (near + nm)))
+                stream.write("%s %d %d %d %d\n" % (layer, xs[0], ys[0], xs[1], ys[1]))
 
     if violations:
         print("FAIL corner spacing: %d corners of touched shapes below the rule" % len(violations))

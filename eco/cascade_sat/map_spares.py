@@ -61,6 +61,10 @@ for b in range(BEAMS):
 # new wire must keep the clock spacing (36 nm) there, and with the landing on the
 # pin the router found no room (two shorts in the first route).
 CLOCK_REACH_NM = 60
+# A used spare takes its cluster's tie net with it into the route. In run 22 the tie
+# nets of these clusters came back with a convex corner too close to a held wire at a
+# spare's pin, where the router found no other landing, so their spares stay free.
+TIE_CLUSTERS_KEPT = ("spare_control_registers", "spare_frame_timer", "spare_status_registers", "spare_c23")
 OUTPUT_PIN = {"buf4": "Y", "xor2": "Y", "nor2": "Y", "inv2": "Y", "and2": "Y", "nand2": "Y", "aoi21": "Y", "mux": "Y"}
 
 
@@ -121,7 +125,7 @@ def main():
         name = inst.getName()
         if not name.startswith("spare_"):
             continue
-        if near_clock(inst):
+        if near_clock(inst) or name.rsplit("_", 1)[0] in TIE_CLUSTERS_KEPT:
             passed_over.append(name)
             continue
         kind = name.rsplit("_", 1)[1]
@@ -215,7 +219,7 @@ def main():
         for source in inputs.values():
             start = source_place(source)
             total += abs(start[0] - places[role][0]) + abs(start[1] - places[role][1])
-    print("map_spares: %d spares passed over for a clock wire on M2 within %d nm of a pin"
+    print("map_spares: %d spares passed over for a clock wire on M2 within %d nm of a pin or a kept tie net"
           % (len(passed_over), CLOCK_REACH_NM))
     print("map_spares: %d spares used, %.0f um of input reach (Manhattan, centre to centre)"
           % (len(used), total))
