@@ -112,7 +112,7 @@ foreach layer [$tech getLayers] {
 # within the landing reach of such a pin gets a grown copy with that area cut out,
 # or the router finds no room for the landing at all. The spacing check reports
 # those places apart.
-set landing_reach 60
+set landing_reach 200
 set landing_layers {M2 M3}
 set landings {}
 dict for {name _} $touched {

@@ -57,8 +57,19 @@ The same run showed that the trial of run 21 keeps only 18 nm from a clock wire 
 places on M2 and M3, because a held clock net carries no spacing rule. Held clock
 shapes are now grown by the clock rule's spacing less the default in the scratch
 session. With that, the first route left 2 shorts at spare pins beside clock wires,
-where the landing on the pin had no room, and once spares within 60 nm of a clock
-wire on M2 were passed over (150 of 731), a tie net still shorted at a free spare's
-pin. Clock shapes within 60 nm of a touched net's pin on M2 and M3 now keep their
-default spacing, 316 of 97,701 shapes, and the spacing check reports those places
-apart.
+where the landing on the pin had no room. Spares within 60 nm of a clock wire on M2
+are now passed over (150 of 731), and the grown copies are cut back within 60 nm of
+every touched pin on M2 and M3, so the landing itself may keep only the default
+spacing. The spacing check reports those places apart. Leaving whole clock shapes
+ungrown near a pin was tried first, and a long M3 wire then ran 18 nm from a clock
+wire far from any pin (47 shapes below the rule).
+
+Keepouts on the held corners did not converge. A 6 nm square on the corner, and then
+a 1 nm square 2 nm off it, both left the router with a short or a spacing marker at a
+pin that had no other landing (a tie net at ``spare_frame_timer``, then the AO22 of
+``read_5``). Taking the tie nets of four clusters out of use (their spares stay free)
+brought the first pass to 35 corners and the second to 13, with a new one at a pin.
+A violating pair always stands at least the layer's spacing apart on one axis, so the
+touched shape is now lengthened by a patch on the other axis until it runs 2 nm
+alongside the held shape, where the plain spacing holds. On the 13 corners of that
+pass the patches left 0 corners below the rule.

@@ -13,7 +13,7 @@ LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 # The scratch route leaves a clock shape at default spacing where it lies within
 # this reach of a touched net's pin on these layers, since the landing on the pin
 # cannot move. Those shapes are reported apart.
-LANDING_REACH_NM = 60
+LANDING_REACH_NM = 200
 LANDING_LAYERS = ("M2", "M3")
 BIN_NM = 2000
 REPORT_REACH_NM = 1000
