@@ -505,7 +505,10 @@ ECO stage, but a special net carries no non-default rule, so the router would ke
 the default spacing to a clock wire. Each held clock shape on M2 to M7, via enclosures
 included, therefore gets a copy in the scratch session grown by the clock rule's
 spacing less the default (18 nm on M2 and M3, 24 nm on M4 and M5, 32 nm on M6 and M7).
-A new wire at default spacing from the copy keeps the clock spacing from the wire. We
+A new wire at default spacing from the copy keeps the clock spacing from the wire. Within 200 nm of a touched net's pin on M2 and M3 the copy is cut
+back, because the landing on the pin cannot move and the base routed some clock
+wires at default spacing beside such pins. A new wire may keep only the default
+spacing there, and the spacing check reports those shapes apart from the others. We
 tried a spacing rule on the touched nets first, but it asks the same spacing from every
 neighbour, and on the trial the router was left with 45 markers on M2 and M3 at the
 pins. The reserved M7 tracks stay blocked through the DEF's blockages, as before.

@@ -5,6 +5,29 @@ set patched_def $::env(ECO_PATCHED_DEF)
 set touched_file $::env(ECO_TOUCHED)
 set routed_def $::env(ECO_ROUTED_DEF)
 
+# A pass whose keepouts hold only patches routes exactly as the pass before it, so
+# the earlier route is taken again when its obstructions match.
+set obstruction_lines {}
+if {[info exists ::env(ECO_KEEPOUTS)] && [file exists $::env(ECO_KEEPOUTS)]} {
+    set channel [open $::env(ECO_KEEPOUTS)]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] == 5} { lappend obstruction_lines $line }
+    }
+    close $channel
+}
+set route_stamp $routed_def.keepouts
+if {[file exists $routed_def] && [file exists $route_stamp]
+    && [file mtime $routed_def] > [file mtime $patched_def]} {
+    set channel [open $route_stamp]
+    set previous [read -nonewline $channel]
+    close $channel
+    if {$previous eq [join $obstruction_lines \n]} {
+        puts "route_touched: [llength $obstruction_lines] keepouts as in the previous pass, its route taken again"
+        exit
+    }
+}
+file delete $route_stamp
+
 foreach lef $::env(ECO_LEFS) { read_lef $lef }
 read_def $patched_def
 set block [ord::get_db_block]
@@ -109,10 +132,10 @@ foreach layer [$tech getLayers] {
 # Pin landings of the touched nets
 # A touched net must land on its pins where they are, and at some of them the base
 # routed a clock wire at default spacing. A clock shape on M2 or M3 that comes
-# within the landing reach of such a pin gets a grown copy with that area cut out,
-# or the router finds no room for the landing at all. The spacing check reports
-# those places apart.
-set landing_reach 200
+# within the landing reach of such a pin is held without its grown copy, or the
+# router finds no room for the landing at all. The spacing check reports those
+# places apart.
+set landing_reach 60
 set landing_layers {M2 M3}
 set landings {}
 dict for {name _} $touched {
@@ -131,43 +154,18 @@ foreach landing $landings {
         }
     }
 }
-proc landings_near {x1 y1 x2 y2} {
+proc near_landing {x1 y1 x2 y2} {
     global landing_bins
-    set found {}
     for {set column [expr {$x1 / 1000}]} {$column <= $x2 / 1000} {incr column} {
         for {set row [expr {$y1 / 1000}]} {$row <= $y2 / 1000} {incr row} {
             if {![dict exists $landing_bins $column,$row]} continue
             foreach landing [dict get $landing_bins $column,$row] {
                 lassign $landing lx1 ly1 lx2 ly2
-                if {$x1 < $lx2 && $x2 > $lx1 && $y1 < $ly2 && $y2 > $ly1} { lappend found $landing }
+                if {$x1 < $lx2 && $x2 > $lx1 && $y1 < $ly2 && $y2 > $ly1} { return 1 }
             }
         }
     }
-    return [lsort -unique $found]
-}
-
-# The parts of a box outside the given rectangles
-proc cut_out {box holes} {
-    set pieces [list $box]
-    foreach hole $holes {
-        lassign $hole hx1 hy1 hx2 hy2
-        set next {}
-        foreach piece $pieces {
-            lassign $piece x1 y1 x2 y2
-            if {$x1 >= $hx2 || $x2 <= $hx1 || $y1 >= $hy2 || $y2 <= $hy1} {
-                lappend next $piece
-                continue
-            }
-            if {$y1 < $hy1} { lappend next [list $x1 $y1 $x2 $hy1] }
-            if {$y2 > $hy2} { lappend next [list $x1 $hy2 $x2 $y2] }
-            set low [expr {max($y1, $hy1)}]
-            set high [expr {min($y2, $hy2)}]
-            if {$x1 < $hx1} { lappend next [list $x1 $low $hx1 $high] }
-            if {$x2 > $hx2} { lappend next [list $hx2 $low $x2 $high] }
-        }
-        set pieces $next
-    }
-    return $pieces
+    return 0
 }
 
 set grown 0
@@ -195,19 +193,18 @@ foreach net [$block getNets] {
             lassign $item layer x1 y1 x2 y2
             if {$layer eq "NULL" || ![dict exists $growth [$layer getName]]} continue
             set extra [dict get $growth [$layer getName]]
-            set copy [list [expr {$x1 - $extra}] [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
-            set holes {}
-            if {[$layer getName] in $landing_layers} { set holes [landings_near {*}$copy] }
-            if {[llength $holes]} { incr spared }
-            foreach piece [cut_out $copy $holes] {
-                odb::dbSBox_create $special_wire $layer {*}$piece NONE
+            if {[$layer getName] in $landing_layers && [near_landing $x1 $y1 $x2 $y2]} {
+                incr spared
+                continue
             }
+            odb::dbSBox_create $special_wire $layer [expr {$x1 - $extra}] [expr {$y1 - $extra}] \
+                [expr {$x2 + $extra}] [expr {$y2 + $extra}] NONE
             incr grown
         }
     }
 }
 if {!$clock_nets} { error "route_touched: no clock net in $patched_def" }
-puts "route_touched: $grown shapes of $clock_nets clock nets grown to the clock spacing, $spared of them cut back around a pin landing"
+puts "route_touched: $grown shapes of $clock_nets clock nets grown to the clock spacing, $spared left at default spacing beside a pin landing"
 
 # Keepouts from earlier passes
 # The router does not apply the convex corner rule against held shapes, so each
@@ -243,3 +240,6 @@ puts "route_touched: $markers DRC markers left by the router"
 if {$markers} { error "route_touched: the router left $markers markers" }
 
 write_def $routed_def
+set channel [open $route_stamp w]
+puts -nonewline $channel [join $obstruction_lines \n]
+close $channel

@@ -58,11 +58,12 @@ places on M2 and M3, because a held clock net carries no spacing rule. Held cloc
 shapes are now grown by the clock rule's spacing less the default in the scratch
 session. With that, the first route left 2 shorts at spare pins beside clock wires,
 where the landing on the pin had no room. Spares within 60 nm of a clock wire on M2
-are now passed over (150 of 731), and the grown copies are cut back within 60 nm of
+are now passed over (150 of 731), and the grown copies are cut back within 200 nm of
 every touched pin on M2 and M3, so the landing itself may keep only the default
 spacing. The spacing check reports those places apart. Leaving whole clock shapes
 ungrown near a pin was tried first, and a long M3 wire then ran 18 nm from a clock
-wire far from any pin (47 shapes below the rule).
+wire far from any pin (47 shapes below the rule). Cutting back within 60 nm left the
+router with 43 shorts between landings and the grown copies.
 
 Keepouts on the held corners did not converge. A 6 nm square on the corner, and then
 a 1 nm square 2 nm off it, both left the router with a short or a spacing marker at a

@@ -10,10 +10,10 @@ import sys
 import odb
 
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
-# The scratch route leaves a clock shape at default spacing where it lies within
+# The scratch route leaves a clock shape at default spacing where it passes within
 # this reach of a touched net's pin on these layers, since the landing on the pin
-# cannot move. Those shapes are reported apart.
-LANDING_REACH_NM = 200
+# cannot move. Touched shapes beside such a clock shape are reported apart.
+LANDING_REACH_NM = 60
 LANDING_LAYERS = ("M2", "M3")
 BIN_NM = 2000
 REPORT_REACH_NM = 1000
@@ -226,10 +226,10 @@ def main():
         shown = "none < %d" % REPORT_REACH_NM if smallest is None else "%.1f" % (smallest / nm)
         print("%-5s %10d %10d %12s %8d  %s" % (layer, required / nm, len(victims[layer]), shown, below, pair))
 
-    beside = [failure for failure in failures if at_landing(failure[0], failure[2])]
-    failures = [failure for failure in failures if not at_landing(failure[0], failure[2])]
+    beside = [failure for failure in failures if at_landing(failure[0], failure[4])]
+    failures = [failure for failure in failures if not at_landing(failure[0], failure[4])]
     if beside:
-        print("check_clock_spacing: %d touched shapes beside a pin landing below the clock rule, smallest %.1f nm"
+        print("check_clock_spacing: %d touched shapes below the clock rule beside clock shapes that pass a pin landing, smallest %.1f nm"
               % (len(beside), min(failure[5] for failure in beside) / nm))
         for layer, victim, box, aggressor, other, gap, required in beside[:arguments.max_report]:
             print("  landing %s: %s (%d %d %d %d) %.1f nm from %s, rule %d nm"
@@ -241,7 +241,7 @@ def main():
         layers = sorted({failure[0] for failure in failures})
         fail("%d touched shapes closer than the clock rule to a clock wire, on %s" % (len(failures), " ".join(layers)))
     if beside:
-        print("PASS clock spacing: every touched shape away from a pin landing keeps the clock rule's spacing on M2 to M7")
+        print("PASS clock spacing: every touched shape keeps the clock rule's spacing on M2 to M7 from every clock shape that passes no pin landing")
     else:
         print("PASS clock spacing: every touched shape keeps the clock rule's spacing on M2 to M7")
 

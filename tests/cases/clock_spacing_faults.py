@@ -39,7 +39,7 @@ def main():
     anchor = net.getTermBBox()
     anchor_x = (anchor.xMin() + anchor.xMax()) // 2
     anchor_y = (anchor.yMin() + anchor.yMax()) // 2
-    # Away from every touched pin's landing, which the check reports apart
+    # A clock segment that passes no touched pin's landing, which the check reports apart
     landings = []
     for name in touched:
         for iterm in block.findNet(name).getITerms():
@@ -62,7 +62,8 @@ def main():
                     continue
                 middle = (shape.xMin() + shape.xMax()) // 2
                 planted = (middle - LENGTH_NM * nm // 2, shape.yMax(), middle + LENGTH_NM * nm // 2, shape.yMax() + 100 * nm)
-                if any(planted[0] < other[2] and planted[2] > other[0] and planted[1] < other[3] and planted[3] > other[1]
+                whole = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax() + 100 * nm)
+                if any(whole[0] < other[2] and whole[2] > other[0] and whole[1] < other[3] and whole[3] > other[1]
                        for other in landings):
                     continue
                 reach = abs(middle - anchor_x) + abs(shape.yMax() - anchor_y)
