@@ -118,8 +118,10 @@ set patches 0
 if {[file exists $eco_build/keepouts.txt]} {
     set channel [open $eco_build/keepouts.txt]
     foreach line [split [read $channel] \n] {
-        if {[lindex $line 0] ne "PATCH"} continue
-        lassign $line _ layer_name net_name x1 y1 x2 y2
+        # Net names keep their backslashes, so the line is split on blanks.
+        set fields [regexp -inline -all {\S+} $line]
+        if {[lindex $fields 0] ne "PATCH"} continue
+        lassign $fields _ layer_name net_name x1 y1 x2 y2
         set net [$block findNet $net_name]
         set layer [$tech findLayer $layer_name]
         if {$net eq "NULL" || $layer eq "NULL" || [$net getWire] eq "NULL"} { error "splice_routes: bad patch $line" }
