@@ -9,8 +9,9 @@ to place, clock, power and bring up the slices. Behaviour is in the specificatio
 the ports and registers in the interface specification.
 
 These notes describe release 1.3.1, the 1.3 base with the cascade saturation status
-added in the metal layers alone (Cascade saturation status, below). Every figure names
-the run that made it.
+added in the metal layers alone (Cascade saturation status, below). Release 1.3.1 is
+not signed off yet (run 23), and release 1.3 is the signed-off base. Every figure
+names the run that made it.
 
 Views
 -----

@@ -186,3 +186,19 @@ only. Area is the standard-cell area without taps and memories.
      - 0
      - 0 (router), 0 (sign-off DRC)
      - 8,685
+   * - :doc:`22_cascade_sat_development`
+     - release 1.3.1 change on run 20's final database: spare mapping, clock spacing in the scratch route, corner rule against held shapes; sign-off on that database failed on 40 corners (routing, DRC)
+     - +20.7 (ECO stage, extracted; new paths +60.2)
+     - -
+     - +35.6 (new paths, FF)
+     - 0
+     - 40 corners (sign-off routing), 0 (scratch router)
+     - 8,685
+   * - :doc:`23_release_1_3_1_attempt`
+     - release 1.3.1 attempt: clean rebuild of the base (fingerprint equal to 1.3), change stage resumed three times on later commits; setup missed on a new bit, not signed off
+     - -117.1 (ECO stage, extracted)
+     - -
+     - +1.8 (ECO stage, FF)
+     - 0
+     - 0 corners below the rule (own check), router DRC and sign-off not read
+     - 8,685

@@ -20,6 +20,50 @@ across the centre and the east half. Drawn by `scripts/layout_picture.py`
 
 ## Status
 
+**Release 1.3.1, in progress and not signed off.** Release 1.3.1 adds eight sticky
+saturation bits to `STATUS[23:16]` (`CASCADE_SAT`, one a beam, W1C like bits 5:0): a
+bit is set when a valid beat of its beam leaves on `cas_out` with its I or Q clamped
+to 26 bits. The logic is built in the metal layers alone, from 73 spare cells of the
+1.3 base. `rtl/` and `model/` stay as release 1.3 built them; the 1.3.1 RTL and model
+are `eco/cascade_sat/function.patch` applied to copies under `build/cascade_sat/`, and
+the release configuration's design description, `eco/cascade_sat/design.json`, names
+those copies. The specification, the interface specification and the integration
+notes describe 1.3.1.
+
+What stands for 1.3.1, as of commit 96de4e4:
+
+* The bench has a ninth run, `test=cascade_sat`. The nine runs, coverage (99.8% of
+  lines, 98.7% of branches) and mutants pass on the 1.3.1 RTL in sign-off, and CI
+  passed at 567555a in 17 minutes. The eight earlier runs are unchanged.
+* `make signoff` rebuilds the 1.3 base and holds it to `eco/base_1_3.fingerprint`,
+  written from run 20's database. Run 23's clean rebuild matched it exactly, and a copy
+  with one filler moved fails the check.
+* On run 20's database (run 22) sign-off's `equiv` against the resynthesised 1.3.1
+  netlist, `rtl` against the 1.3.1 RTL and `[frozen]` passed, with 0 cells added,
+  removed, resized or moved and no change to the base layers, pins, pin order, outline
+  or clock tree. The spares keep their names.
+* The spare report holds the used spares to the nets of `eco/cascade_sat/change.txt`
+  and the free ones to their tie, and fails on faults planted on free spares and on a
+  used one.
+
+Open for 1.3.1:
+
+* Setup at SS is missed by 117.1 ps on a new status bit in run 23 (the metal-only
+  stage's extracted timing), because that mapping kept the spares near clock wires and
+  four clusters out of use and spread each bit over three clusters. The mapping of run
+  22 met +60.2 ps on those paths, and the reasons for both exclusions are gone. Run 23
+  also resumed its change stage three times on later commits in the same folder, so
+  it is not the clean release run.
+* 208 new wire shapes keep only 18 nm (the default) from a clock wire where the clock
+  wire passes within 60 nm of a pin that the change lands on, against the clock rule's
+  36 nm on M2 and M3. Cutting the grown clock copies back around the pins instead left
+  the router with 43 and then 50 markers.
+* The router's own DRC over the touched nets, the hand-off views, the own checks, the
+  top check, the hold census, the layout picture and sign-off have not been read on a
+  1.3.1 database. `runs/signoff.csv` holds no 1.3.1 row, and `doc/layout.png` is still
+  run 20's.
+* `IDENT` still reads revision 0x01 in 1.3.1.
+
 **Release 1.3, signed off.** Release 1.3 makes the base ready for a later change in the
 metal layers alone: it carries 731 spare cells, keeps 20 ps of setup margin at SS,
 and holds the SRAM clock pins to the register pins' slew. The RTL and the testbench
@@ -71,7 +115,7 @@ What release 1.3 changed in the flow:
 | Register clock pin slew, TT | 45.6 ps | 31.9 ps | 37.7 ps |
 | SRAM clock pin slew, TT (census) | 64.3 ps | 66.3 ps | 25.7 ps |
 | Register clock skew | 48.3 ps | 49.7 ps | 53.1 ps |
-| Port register skew (limit 30 ps) | 18.3 ps | 18.9 ps | 28.9 ps |
+| Port register skew (limit 40.7 ps) | 18.3 ps | 18.9 ps | 28.9 ps |
 | Power, SS, workload run (target at most 59.8 mW) | 60.0 mW | 59.3 mW | 59.6 mW |
 | Hold delay cells and buffers in use (flow) | 1,184 | 1,026 | 871 |
 | Of them asked for by no check (census) | 609 | 489 | 322 |
@@ -106,10 +150,11 @@ Open, and not part of the sign-off:
 * The ECO stage's retry on a pin without an access point (DRT-1231) has not
   occurred in runs 12 to 20, so it has not run on this design since it changed.
 * The base flow's ECO stage still takes the spacing rule off the clock nets before it
-  routes. The metal-only stage keeps it, but a new wire keeps only default spacing
-  to a held clock wire.
-* Port register skew reads 28.9 ps against its 30 ps limit (18.9 ps in 1.2), and the
-  hop hold at FF with 50 ps of neighbour skew +6.0 ps (+13.3 ps in 1.2). Both pass.
+  routes. The trial of run 21 keeps only 18 nm from a clock wire in 13 places on M2
+  and M3 (found in run 22).
+* Port register skew reads 28.9 ps against its limit of 40.7 ps, 5% of the period, as
+  the sign-off report gives it (18.9 ps in 1.2). Earlier records quoted 30 ps. The
+  hop hold at FF with 50 ps of neighbour skew is +6.0 ps (+13.3 ps in 1.2). Both pass.
   The cause of the skew rise was not traced beyond the tree stage with spares.
 * Run 17's routed database was not rebuilt for the side-by-side paths of run 18, so
   the setup loss of 1.2 rests on its tree stage and on run 16's sign-off paths.
@@ -157,12 +202,12 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command on the lock, the design description, the eight
-bench runs, coverage and mutants, synthesizes and places the block, holds the
+It makes the 1.3.1 RTL copies, runs the sign-off command on the lock, the design
+description, the nine bench runs, coverage and mutants, synthesizes and places the block, holds the
 placed database to its constraints with `signoff run --early`, runs the floorplan
 and scan check (and its planted faults), the four-state reset simulation (and its
 planted fault), and the project's own checks on their bad inputs. Through `.ci/run` on a clean clone,
-with 12 threads, it took 19 minutes at commit 23441a0.
+with 12 threads, it took 17 minutes at commit 567555a.
 
 Other targets:
 
@@ -179,13 +224,15 @@ Other targets:
 | `make check-views` | the views held to each other: outline, pins and layers of LEF and GDS, supply straps, pins clear of obstructions, reserved M7 tracks, Liberty and netlist pins |
 | `make top-check` | eight slices in a row from the views: reserved M7 tracks over the row, cascade setup and hold between neighbours at SS and FF, and the row timed flat from eight netlists with their SPEF, aligned and with 50 ps of neighbour skew |
 | `make check-views-bad`, `make top-check-bad` | the same checks on planted faults, each of which must fail |
-| `make signoff` | everything from a clean checkout to GDS and the views, the own checks, then the full sign-off run (`SIGNOFF_FLAGS=--record` writes its figures to `runs/signoff.csv`) |
+| `make signoff` | everything from a clean checkout: the 1.3 base to GDS, its fingerprint check, the 1.3.1 synthesis, the metal-only change, the views and own checks on the patched database, then the full sign-off run (`SIGNOFF_FLAGS=--record` writes its figures to `runs/signoff.csv`) |
 | `make picture` | the layout picture above, from the final database |
 | `make hold-census` | the hold buffers and delay cells of the final database by load, by the check that asks for them and by the endpoint behind an inverter, the skew between scan neighbours, their power, and the clock tree with its insertion delay, skew, slew, cells and power (after a full sign-off run) |
 | `make hold-census-bad` | the census on planted bad inputs, each of which must fail |
-| `make metal-eco` | a metal-only change (`ECO_NAME`, default `trial`, from `eco/NAME_change.tcl`) on a copy of the final database (`ECO_BASE`, default `build/flow`), routed with every other net held, into `build/eco_NAME/` |
-| `make eco-signoff` | that change's sign-off with its own configuration (`signoff/valleybrook_eco.toml` for the trial) |
-| `make eco-check-bad` | the metal-only check on a moved filler and a shifted held wire, each of which must fail |
+| `make metal-eco` | a metal-only change (`ECO_NAME`, default `cascade_sat` from `eco/cascade_sat/`, or `trial`) on a copy of the base's final database (`ECO_BASE`, default `build/flow`), routed with every other net held, corner-checked and patched, into `build/eco_NAME/` |
+| `make eco-signoff` | that change's sign-off (the release configuration, or `signoff/valleybrook_eco.toml` for the trial) |
+| `make eco-check-bad`, `eco-spacing-bad`, `eco-corner-bad`, `eco-drc-bad` | the metal-only checks on a moved filler and a shifted held wire, a wire 28 nm from a clock wire, a corner within 20 nm and a wire 9 nm from a clock wire, each of which must fail |
+| `make cascade-sat-sources`, `make cascade-sat-synth` | the 1.3.1 RTL and model copies under `build/cascade_sat/`, and their synthesis |
+| `make check-base`, `make check-base-bad` | the rebuilt base against the 1.3 fingerprint, and the same check on a moved filler |
 
 `build/` may be a link to a folder elsewhere. Nothing under it is committed. From an empty
 `build/`, `make signoff` ran the flow, the views, the own checks and the sign-off run
