@@ -52,7 +52,7 @@ Figures
    * - Register clock skew
      - 49.7 ps
      - 53.1 ps
-   * - Port register skew (limit 30 ps)
+   * - Port register skew (limit 40.7 ps, as the sign-off report gives it)
      - 18.9 ps
      - 28.9 ps
    * - Power, SS, workload run
@@ -83,7 +83,7 @@ Figures
      - +181.5 / +93.4 ps
      - +177.2 / +85.7 ps
 
-The port register skew rose by 10 ps, to 1.1 ps inside its limit. The tree stage with
+The port register skew rose by 10 ps, to 11.8 ps inside its limit of 40.7 ps (5% of the period, as the sign-off report gives it; this record first quoted 30 ps). The tree stage with
 the spares (run 18) already read 10 ps more against the mean than without them, but
 the cause was not traced further. Hold at SS fell to +4.2 ps on an ``axil_clk`` path,
 still met. The hop hold at FF with 50 ps of neighbour
