@@ -74,3 +74,15 @@ A violating pair always stands at least the layer's spacing apart on one axis, s
 touched shape is now lengthened by a patch on the other axis until it runs 2 nm
 alongside the held shape, where the plain spacing holds. On the 13 corners of that
 pass the patches left 0 corners below the rule.
+
+Mapping without exclusions
+--------------------------
+
+With the pin landings left at default spacing and the corners mended by patches, the
+two exclusions of the mapping (spares near clock wires, and four clusters' tie nets)
+had no reason left, and they had spread each bit over three clusters (run 23). The
+mapping went back to the compact one, 3,940 um of reach. On run 20's database its route
+left no router marker, the first pass left 27 corners, all patched, and the stage's
+extracted timing read +20.7 ps of setup at SS (a base path) and +1.7 ps of hold at FF,
+with 188 touched shapes at 18.0 nm beside clock wires that pass a pin landing. The
+router's DRC over the touched nets and sign-off were not run on it in this session.

@@ -3,14 +3,10 @@
 #   openroad -python -exit eco/cascade_sat/map_spares.py -- BASE.odb eco/cascade_sat/change.txt
 
 import math
-import os
 import re
 import sys
 
 import odb
-
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
-from check_clock_spacing import wire_boxes  # noqa: E402
 
 BEAMS = 8
 
@@ -57,14 +53,6 @@ for b in range(BEAMS):
         ("read_%d" % b, "mux", {"A1": "status_read_now", "A2": "state_%d" % b,
                                 "B1": "read_old_%d" % b, "B2": "read_old_%d" % b}),
     ]
-# A spare whose signal pin lies this close to a clock wire on M2 is passed over: a
-# new wire must keep the clock spacing (36 nm) there, and with the landing on the
-# pin the router found no room (two shorts in the first route).
-CLOCK_REACH_NM = 60
-# A used spare takes its cluster's tie net with it into the route. In run 22 the tie
-# nets of these clusters came back with a convex corner too close to a held wire at a
-# spare's pin, where the router found no other landing, so their spares stay free.
-TIE_CLUSTERS_KEPT = ("spare_control_registers", "spare_frame_timer", "spare_status_registers", "spare_c23")
 OUTPUT_PIN = {"buf4": "Y", "xor2": "Y", "nor2": "Y", "inv2": "Y", "and2": "Y", "nand2": "Y", "aoi21": "Y", "mux": "Y"}
 
 
@@ -92,41 +80,11 @@ def main():
                 return center(iterm.getInst())
         sys.exit("map_spares: net %s has no driver" % name)
 
-    # Clock wires on M2, in bins of 1 um
-    clock_bins = {}
-    for clock in block.getNets():
-        if clock.getSigType() != "CLOCK" or clock.getWire() is None:
-            continue
-        for layer, box in wire_boxes(clock.getWire()):
-            if layer != "M2":
-                continue
-            for column in range(box[0] // 1000, box[2] // 1000 + 1):
-                for row in range(box[1] // 1000, box[3] // 1000 + 1):
-                    clock_bins.setdefault((column, row), []).append(box)
-
-    def near_clock(inst):
-        reach = CLOCK_REACH_NM * block.getDbUnitsPerMicron() // 1000
-        for iterm in inst.getITerms():
-            if iterm.getSigType() in ("POWER", "GROUND") or iterm.getMTerm().getName() in ("CLK", "SI", "SE"):
-                continue
-            pin = iterm.getBBox()
-            x1, y1, x2, y2 = pin.xMin() - reach, pin.yMin() - reach, pin.xMax() + reach, pin.yMax() + reach
-            for column in range(x1 // 1000, x2 // 1000 + 1):
-                for row in range(y1 // 1000, y2 // 1000 + 1):
-                    for box in clock_bins.get((column, row), ()):
-                        if box[0] < x2 and box[2] > x1 and box[1] < y2 and box[3] > y1:
-                            return True
-        return False
-
     # Free spares by kind
     free = {}
-    passed_over = []
     for inst in block.getInsts():
         name = inst.getName()
         if not name.startswith("spare_"):
-            continue
-        if near_clock(inst) or name.rsplit("_", 1)[0] in TIE_CLUSTERS_KEPT:
-            passed_over.append(name)
             continue
         kind = name.rsplit("_", 1)[1]
         if kind.startswith("flop"):
@@ -219,8 +177,6 @@ def main():
         for source in inputs.values():
             start = source_place(source)
             total += abs(start[0] - places[role][0]) + abs(start[1] - places[role][1])
-    print("map_spares: %d spares passed over for a clock wire on M2 within %d nm of a pin or a kept tie net"
-          % (len(passed_over), CLOCK_REACH_NM))
     print("map_spares: %d spares used, %.0f um of input reach (Manhattan, centre to centre)"
           % (len(used), total))
 

@@ -30,11 +30,11 @@ the release configuration's design description, `eco/cascade_sat/design.json`, n
 those copies. The specification, the interface specification and the integration
 notes describe 1.3.1.
 
-What stands for 1.3.1, as of commit 96de4e4:
+What stands for 1.3.1:
 
 * The bench has a ninth run, `test=cascade_sat`. The nine runs, coverage (99.8% of
   lines, 98.7% of branches) and mutants pass on the 1.3.1 RTL in sign-off, and CI
-  passed at 567555a in 17 minutes. The eight earlier runs are unchanged.
+  passed at c8488bb in 19 minutes. The eight earlier runs are unchanged.
 * `make signoff` rebuilds the 1.3 base and holds it to `eco/base_1_3.fingerprint`,
   written from run 20's database. Run 23's clean rebuild matched it exactly, and a copy
   with one filler moved fails the check.
@@ -50,11 +50,12 @@ Open for 1.3.1:
 
 * Setup at SS is missed by 117.1 ps on a new status bit in run 23 (the metal-only
   stage's extracted timing), because that mapping kept the spares near clock wires and
-  four clusters out of use and spread each bit over three clusters. The mapping of run
-  22 met +60.2 ps on those paths, and the reasons for both exclusions are gone. Run 23
-  also resumed its change stage three times on later commits in the same folder, so
-  it is not the clean release run.
-* 208 new wire shapes keep only 18 nm (the default) from a clock wire where the clock
+  four clusters out of use and spread each bit over three clusters. The mapping is
+  back to the compact one, which on run 20's base read +20.7 ps of setup at SS (a base
+  path) and +1.7 ps of hold at FF at the stage (run 22). Run 23 also resumed its change
+  stage three times on later commits in the same folder, so it is not the clean
+  release run.
+* In run 23, 208 new wire shapes (188 with the compact mapping) keep only 18 nm (the default) from a clock wire where the clock
   wire passes within 60 nm of a pin that the change lands on, against the clock rule's
   36 nm on M2 and M3. Cutting the grown clock copies back around the pins instead left
   the router with 43 and then 50 markers.
