@@ -15,50 +15,45 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 all: final
 
-# Release 1.3.1 is the 1.3 base with the cascade saturation status added in the
-# metal layers. Views, own checks and sign-off read its database.
-RELEASE_BUILD := build/eco_cascade_sat
-RELEASE_ODB := $(RELEASE_BUILD)/final.odb
-RELEASE_GDS := $(RELEASE_BUILD)/final.gds
-RELEASE_CHANGE := eco/cascade_sat/change.txt
+# Views, own checks and sign-off read the flow's final database.
+RELEASE_ODB := build/flow/final.odb
+RELEASE_GDS := build/flow/final.gds
 
 include flow/flow.mk
 include scripts/checks.mk
-include eco/eco.mk
-include eco/cascade_sat/cascade_sat.mk
 
 # checks that run on every landing
 ci: ci-signoff early check-floorplan check-floorplan-bad check-cases xprop xprop-bad
 
 # With the RTL frozen, coverage and mutants join the bench in CI.
-ci-signoff: cascade-sat-sources
+ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
-bench: cascade-sat-sources
+bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
 
-mutants: cascade-sat-sources
+mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
 
-coverage: cascade-sat-sources
+coverage:
 	signoff run $(CONFIG) --only coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
 
-# The cascade_sat run on 1.3.1 with a fault that the RTL and the model share: a sum of
+# The cascade_sat run with a fault that the RTL and the model share: a sum of
 # +2^25-1 flagged as clamped. The model agrees with the design, so the run must fail
 # on its own expectation of CASCADE_SAT.
 CASCADE_SAT_BAD := $(BUILD)/checks/cascade_sat_bad
 CASCADE_SAT_BAD_LOG := $(CASCADE_SAT_BAD)/cascade_sat.log
 
 .PHONY: cascade-sat-bench-bad
-cascade-sat-bench-bad: cascade-sat-sources $(CELL_MODELS)
+cascade-sat-bench-bad: $(CELL_MODELS)
 	rm -rf $(CASCADE_SAT_BAD)
 	mkdir -p $(CASCADE_SAT_BAD)
-	cp -r $(CASCADE_SAT)/rtl $(CASCADE_SAT)/model $(CASCADE_SAT_BAD)/
+	cp -r rtl model $(CASCADE_SAT_BAD)/
 	patch -p1 -s --fuzz=0 -d $(CASCADE_SAT_BAD) < tests/cases/cascade_sat_top_edge.patch
 	verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
 		--top-module valleybrook_tb -o bench --Mdir $(CASCADE_SAT_BAD)/obj $(CELL_MODELS) \
-		$(patsubst $(CASCADE_SAT)/%,$(CASCADE_SAT_BAD)/%,$(CASCADE_SAT_RTL)) \
+		$(addprefix $(CASCADE_SAT_BAD)/,$(RTL_FILES)) \
 		$(CASCADE_SAT_BAD)/model/fakeram_256x64.sv $(CASCADE_SAT_BAD)/model/valleybrook_model.sv \
 		tb/valleybrook_tb.sv > $(CASCADE_SAT_BAD)/build.log 2>&1 || { tail -20 $(CASCADE_SAT_BAD)/build.log; exit 1; }
 	$(CASCADE_SAT_BAD)/obj/bench +test=cascade_sat +period_ns=0.8138 > $(CASCADE_SAT_BAD_LOG) 2>&1 || true
@@ -88,7 +83,7 @@ SPARE_DB ?= $(RELEASE_ODB)
 SPARE_PLAN ?= $(BUILD)/flow/spares.plan
 # SPARE_CHANGE names the change file of a metal-only change, whose spares are then
 # held to the nets that it names.
-SPARE_CHANGE ?= $(RELEASE_CHANGE)
+SPARE_CHANGE ?=
 SPARE_REPORT := $(OPENROAD_PYTHON) scripts/spare_report.py --
 SPARE_USE := $(if $(SPARE_CHANGE),--change $(SPARE_CHANGE))
 SPARE_FAULTS := reach output tie clock chain $(if $(SPARE_CHANGE),used)
@@ -115,10 +110,8 @@ check-spares-bad:
 # inputs. They read build/views alone, so they need views from a routed database.
 handoff-checks: check-views check-views-bad top-check top-check-bad
 
-# Floorplan, scan and spare targets, the metal-only stage's own checks on planted faults,
-# scan shift and four-state reset simulation on the released database
-own-checks: check-m7 check-vt check-spares check-spares-bad eco-check-bad eco-spacing-bad eco-corner-bad \
-		$(BUILD)/views/valleybrook.v
+# Floorplan, scan and spare targets, scan shift and four-state reset simulation on the routed design
+own-checks: check-m7 check-vt check-spares check-spares-bad $(BUILD)/views/valleybrook.v
 	$(MAKE) check-floorplan PLACED_ODB=$(RELEASE_ODB)
 	$(MAKE) scan-sim SCAN_DB=$(RELEASE_ODB)
 	$(MAKE) xprop SYNTH_NETLIST=$(BUILD)/views/valleybrook.v
@@ -127,7 +120,7 @@ own-checks: check-m7 check-vt check-spares check-spares-bad eco-check-bad eco-sp
 # SIGNOFF_FLAGS takes --record for a run whose figures go to runs/signoff.csv, or --release;
 # the sign-off command refuses the two together.
 SIGNOFF_FLAGS ?=
-signoff: final check-base check-base-bad cascade-sat-synth metal-eco views own-checks
+signoff: final views own-checks
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Hold buffers of the final database by load, asking check, chain skew and power,

@@ -66,7 +66,8 @@
       "+test=skew_lag0",
       "+test=skew_lag28",
       "+test=cascade",
-      "+test=errors"
+      "+test=errors",
+      "+test=cascade_sat"
     ],
     "timescale": "1ns/1fs"
   },

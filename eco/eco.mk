@@ -1,4 +1,4 @@
-# Metal-only ECO on the signed-off base, included by the top Makefile
+# Metal-only ECO on the signed-off 1.3 base. The top Makefile includes it at commit cb23255 only.
 
 # The release's change is the default. The trial of release 1.3 (ECO_NAME=trial)
 # keeps its own change script and configuration.
@@ -146,3 +146,26 @@ eco-drc-bad: $(ECO_BUILD)/final.odb
 # SIGNOFF_FLAGS takes --record, as for the base.
 eco-signoff: metal-eco
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Base layers of the rebuilt base against release 1.3's own database
+CHECKS_OPENROAD_PYTHON := openroad -python -exit
+BASE_DB ?= $(BUILD)/flow/final.odb
+BASE_FINGERPRINT := eco/base_1_3.fingerprint
+BASE_BAD := $(CHECKS_BUILD)/base
+
+.PHONY: check-base check-base-bad
+
+check-base:
+	$(CHECKS_OPENROAD_PYTHON) scripts/base_fingerprint.py -- $(BASE_DB) --check $(BASE_FINGERPRINT)
+
+# A filler moved by one site must fail in the two views of the instances and nowhere else.
+check-base-bad:
+	@mkdir -p $(BASE_BAD)
+	$(CHECKS_OPENROAD_PYTHON) tests/cases/base_faults.py -- $(BASE_DB) $(BASE_BAD)/moved_filler.odb
+	@if $(CHECKS_OPENROAD_PYTHON) scripts/base_fingerprint.py -- $(BASE_BAD)/moved_filler.odb --check $(BASE_FINGERPRINT) \
+		> $(BASE_BAD)/moved_filler.log 2>&1; then \
+		echo "check-base-bad: the check passed on the moved filler"; exit 1; fi
+	@grep -A8 '^FAIL' $(BASE_BAD)/moved_filler.log || true
+	@grep -q '^FAIL base fingerprint: instances, instances_by_place differ from' $(BASE_BAD)/moved_filler.log \
+		|| { echo "check-base-bad: no FAIL line naming the instances alone, by name and by place"; exit 1; }
+	@echo "check-base-bad: failed on the moved filler, as it must"

@@ -278,10 +278,9 @@ top-check-bad:
 	@grep -q '^top_flat: FAIL$$' $(TOP_BUILD)/flat_late_neighbour/row_ff.log
 	@echo "top-check-bad: flat hold failed on the hop to the late slice_4 alone, as it must"
 
-# Picture of the released layout for the README, cells coloured by unit and the
-# change's spares apart from the free ones
-doc/layout.png: $(RELEASE_ODB) $(RELEASE_CHANGE) scripts/layout_picture.py
-	$(OPENROAD) -python -exit scripts/layout_picture.py -- $< $@ 900 --change $(RELEASE_CHANGE)
+# Picture of the routed layout for the README, cells coloured by unit
+doc/layout.png: $(RELEASE_ODB) scripts/layout_picture.py
+	$(OPENROAD) -python -exit scripts/layout_picture.py -- $< $@ 900
 
 picture: doc/layout.png
 
@@ -306,7 +305,7 @@ check-floorplan-bad: $(PLACED_ODB) $(FLOW_BUILD)/floorplan.odb
 	done
 	@echo "check_floorplan failed on every planted fault, as it must"
 
-early: $(PLACED_ODB) cascade-sat-sources
+early: $(PLACED_ODB)
 	signoff run signoff/valleybrook.toml --early $(PLACED_ODB)
 
 .PHONY: FORCE

@@ -352,6 +352,9 @@ module valleybrook_model #(
   longint   clear_start;
   longint   clear_end;
   bit [5:0] clear_bits;
+  bit [7:0] cascade_sat;
+  bit [7:0] cascade_sat_uncertain;
+  bit [7:0] clear_sat_bits;
   bit [31:0] status_history [STATUS_DEPTH];
   int        freq_history [8][STATUS_DEPTH];
 
@@ -434,6 +437,8 @@ module valleybrook_model #(
     clear_start = -FOREVER;
     clear_end = -FOREVER;
     clear_bits = 0;
+    cascade_sat_uncertain = 0;
+    clear_sat_bits = 0;
   end
 
   // ------------------------------------------------------------------
@@ -467,6 +472,7 @@ module valleybrook_model #(
     symbol_count = 0;
     last_strobe_period = 0;
     sticky = 0;
+    cascade_sat = 0;
     for (int a = 0; a < 8; a++) begin
       seen[a] = 0;
       nco_phase[a] = 0;
@@ -588,6 +594,8 @@ module valleybrook_model #(
     end
 
     cycle = cycle + 1;
+    if (started && !core_reset_now)
+      cascade_saturation();
     record_readable();
   endfunction
 
@@ -623,6 +631,7 @@ module valleybrook_model #(
     bit [31:0] word;
     word = 0;
     word[5:0] = sticky;
+    word[23:16] = cascade_sat;
     word[8] = aligned;
     word[9] = aligned && (cycle - align_cycle) < 10 * SCHEDULE_PERIODS;
     return word;
@@ -709,6 +718,42 @@ module valleybrook_model #(
     sum_i = beat.early_i;
     sum_q = beat.early_q;
     return beat.early_count;
+  endfunction
+
+  // A valid beat that leaves clamped sets the bit of its beam. Where the beat or its sum
+  // is open (candidate weight words, a falling COMBINE_EN, a reset nearby), or a clear
+  // is in flight, the bit is left to the next read.
+  function automatic void cascade_saturation();
+    beat_t beat;
+    int count;
+    longint own_i [9];
+    longint own_q [9];
+    bit clamped;
+    bit unclamped;
+    bit near_reset;
+    beat = prediction[int'(cycle % 16)];
+    if (!beat.own)
+      return;
+    count = beat_sums(beat, own_i, own_q);
+    clamped = 0;
+    unclamped = beat.pass;
+    for (int k = 0; k < count; k++) begin
+      if (sat(beat.cas_i + own_i[k], 26) != beat.cas_i + own_i[k] ||
+          sat(beat.cas_q + own_q[k], 26) != beat.cas_q + own_q[k])
+        clamped = 1;
+      else
+        unclamped = 1;
+    end
+    if (!clamped)
+      return;
+    near_reset = (cycle - core_pin_fall >= 0 && cycle - core_pin_fall <= 8) ||
+                 (cycle - core_pin_rise >= 0 && cycle - core_pin_rise <= 12);
+    if (unclamped || near_reset)
+      cascade_sat_uncertain[beat.beam] = 1;
+    else
+      cascade_sat[beat.beam] = 1;
+    if (clear_sat_bits[beat.beam] && cycle >= clear_start - STATUS_LAG && cycle <= clear_end + STATUS_LAG)
+      cascade_sat_uncertain[beat.beam] = 1;
   endfunction
 
   // ------------------------------------------------------------------
@@ -1065,6 +1110,7 @@ module valleybrook_model #(
       weight_uncertain(access_bank, access_index);
     if (access_busy && access_write && access_addr[11:2] == 10'h040 && access_addr[12] == 0) begin
       sticky_uncertain = sticky_uncertain | access_data[5:0];
+      cascade_sat_uncertain = cascade_sat_uncertain | access_data[23:16];
     end
     access_busy = 0;
   endfunction
@@ -1196,6 +1242,9 @@ module valleybrook_model #(
           sticky = sticky & ~data[5:0];
           sticky_uncertain = sticky_uncertain & ~data[5:0];
           clear_bits = data[5:0];
+          cascade_sat = cascade_sat & ~data[23:16];
+          cascade_sat_uncertain = cascade_sat_uncertain & ~data[23:16];
+          clear_sat_bits = data[23:16];
           clear_start = cycle;
           clear_end = FOREVER;
         end
@@ -1363,13 +1412,17 @@ module valleybrook_model #(
         data_ok = 1;
       what = $sformatf("weight word %0d of bank %0d", access_index, access_bank);
     end else if (access_addr[11:0] == 12'h100) begin
-      loose = {26'h0, sticky_uncertain};
+      loose = {8'h0, cascade_sat_uncertain, 10'h0, sticky_uncertain};
       if (!aligned || hold_near(from, cycle))
         loose[9] = 1;
       data_ok = status_seen(rdata, loose, from, cycle);
       if (data_ok && sticky_uncertain != 0) begin
         sticky = (sticky & ~sticky_uncertain) | (rdata[5:0] & sticky_uncertain);
         sticky_uncertain = 0;
+      end
+      if (data_ok && cascade_sat_uncertain != 0) begin
+        cascade_sat = (cascade_sat & ~cascade_sat_uncertain) | (rdata[23:16] & cascade_sat_uncertain);
+        cascade_sat_uncertain = 0;
       end
       expected = status_word();
       what = "STATUS";

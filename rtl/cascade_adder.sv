@@ -3,7 +3,8 @@
 // cycle u + 4. The choice between the own schedule and pass-through is made for each
 // beat in the cycle after it is presented, from the state of the cycle in which it was,
 // and the tree zeroes the own sum of a beat that does not take it. The sum keeps 27
-// bits through the adder register and saturates on its way to the east edge.
+// bits through the adder register and saturates on its way to the east edge. A valid
+// beat that saturates is flagged to the status registers on the line of its beam.
 
 module cascade_adder (
     input  logic        clk,
@@ -25,7 +26,8 @@ module cascade_adder (
     output logic [2:0]  cas_out_beam,
     output logic [25:0] cas_out_i,
     output logic [25:0] cas_out_q,
-    output logic        ev_cascade_error
+    output logic        ev_cascade_error,
+    output logic [7:0]  ev_cascade_sat
 );
 
     // West register
@@ -107,6 +109,13 @@ module cascade_adder (
         end
         return value[25:0];
     endfunction
+
+    // The beat in the adder register enters cas_out on the next edge. The beam is decoded
+    // here, since a port driven by sum_beam_q alone would rename its register in synthesis.
+    logic sum_clamped;
+
+    assign sum_clamped = sum_i_q[26] != sum_i_q[25] || sum_q_q[26] != sum_q_q[25];
+    assign ev_cascade_sat = (sum_valid_q && sum_clamped) ? 8'(1 << sum_beam_q) : 8'h00;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -26,6 +26,7 @@ module status_registers #(
     input  logic                    ev_strobe_error,
     input  logic                    ev_cascade_error,
     input  logic                    ev_window_overrun,
+    input  logic [7:0]              ev_cascade_sat,
     input  logic                    aligned,
     input  logic                    hold,
     input  logic [24*ANTENNAS-1:0]  nco_freq,
@@ -51,6 +52,7 @@ module status_registers #(
     logic [12:2] request_addr;
     logic [63:0] request_wdata;
     logic [5:0]  sticky;
+    logic [7:0]  cascade_sat;
 
     // Address bits 1:0 are ignored.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -173,7 +175,7 @@ module status_registers #(
     logic [31:0] status_word;
     logic [23:0] nco_word;
 
-    assign status_word = {22'h000000, hold, aligned, 2'b00, sticky};
+    assign status_word = {8'h00, cascade_sat, 6'h00, hold, aligned, 2'b00, sticky};
     assign nco_word = frequency[nco_index];
 
     clock_gate u_gate_response (
@@ -213,6 +215,19 @@ module status_registers #(
             sticky <= 6'h00;
         end else begin
             sticky <= (sticky & ~clear) | events;
+        end
+    end
+
+    // Cascade saturation, one sticky bit a beam
+    logic [7:0] clear_saturated;
+
+    assign clear_saturated = (state == DECODE && status_target && request_write) ? request_wdata[23:16] : 8'h00;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            cascade_sat <= 8'h00;
+        end else begin
+            cascade_sat <= (cascade_sat & ~clear_saturated) | ev_cascade_sat;
         end
     end
 

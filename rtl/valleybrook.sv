@@ -507,6 +507,7 @@ module valleybrook #(
     logic [45:0] own_sum;
     logic        own_enable;
     logic        ev_cascade_error;
+    logic [7:0]  ev_cascade_sat;
 
     reduction_tree #(
         .ANTENNAS (ANTENNAS)
@@ -536,7 +537,8 @@ module valleybrook #(
         .cas_out_beam     (cas_out_beam),
         .cas_out_i        (cas_out_i),
         .cas_out_q        (cas_out_q),
-        .ev_cascade_error (ev_cascade_error)
+        .ev_cascade_error (ev_cascade_error),
+        .ev_cascade_sat   (ev_cascade_sat)
     );
 
     // Status
@@ -561,6 +563,7 @@ module valleybrook #(
         .ev_strobe_error     (ev_strobe_error),
         .ev_cascade_error    (ev_cascade_error),
         .ev_window_overrun   (ev_window_overrun),
+        .ev_cascade_sat      (ev_cascade_sat),
         .aligned             (aligned),
         .hold                (hold),
         .nco_freq            (nco_freq),

@@ -90,25 +90,3 @@ scan-sim-bad: scan-netlist $(CELL_MODELS)
 		echo "scan-sim-bad: the shift simulation failed on the held flop, as it must"; \
 	else echo "scan-sim-bad: the held flop was not caught by the shift simulation"; exit 1; fi
 
-# Base layers of the rebuilt base against release 1.3's own database
-CHECKS_OPENROAD_PYTHON := openroad -python -exit
-BASE_DB ?= $(BUILD)/flow/final.odb
-BASE_FINGERPRINT := eco/base_1_3.fingerprint
-BASE_BAD := $(CHECKS_BUILD)/base
-
-.PHONY: check-base check-base-bad
-
-check-base:
-	$(CHECKS_OPENROAD_PYTHON) scripts/base_fingerprint.py -- $(BASE_DB) --check $(BASE_FINGERPRINT)
-
-# A filler moved by one site must fail in the two views of the instances and nowhere else.
-check-base-bad:
-	@mkdir -p $(BASE_BAD)
-	$(CHECKS_OPENROAD_PYTHON) tests/cases/base_faults.py -- $(BASE_DB) $(BASE_BAD)/moved_filler.odb
-	@if $(CHECKS_OPENROAD_PYTHON) scripts/base_fingerprint.py -- $(BASE_BAD)/moved_filler.odb --check $(BASE_FINGERPRINT) \
-		> $(BASE_BAD)/moved_filler.log 2>&1; then \
-		echo "check-base-bad: the check passed on the moved filler"; exit 1; fi
-	@grep -A8 '^FAIL' $(BASE_BAD)/moved_filler.log || true
-	@grep -q '^FAIL base fingerprint: instances, instances_by_place differ from' $(BASE_BAD)/moved_filler.log \
-		|| { echo "check-base-bad: no FAIL line naming the instances alone, by name and by place"; exit 1; }
-	@echo "check-base-bad: failed on the moved filler, as it must"

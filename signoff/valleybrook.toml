@@ -1,23 +1,15 @@
-# Sign-off of the flat block valleybrook, release 1.3.1: the 1.3 base with the
-# cascade saturation status added in the metal layers
+# Sign-off of the flat block valleybrook
 include = "signoff/valleybrook.limits.toml"
-design = "eco/cascade_sat/design.json"
+design = "design.json"
 patience = 4
 
 # axil_clk is clk/2 from the same generator, rising on every other clk edge
 related_clocks = [["clk", "axil_clk"]]
 
-# The reference netlist is the 1.3.1 RTL synthesised by the base's script.
 [files]
-synth = "build/cascade_sat/synth.v"
-odb = "build/eco_cascade_sat/final.odb"
-gds = "build/eco_cascade_sat/final.gds"
-
-# Only wires above M1 may change: no cell, place, fill, pin or tree. The start is
-# the rebuilt 1.3 base, which make holds to the committed fingerprint of 1.3.
-[frozen]
-start = "build/eco_cascade_sat/start.odb"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-# Release 1.3.1 sources and synthesis, included by the top Makefile
+# Release 1.3.1 sources and synthesis. The top Makefile includes it at commit cb23255 only.
 
 CASCADE_SAT := build/cascade_sat
 CASCADE_SAT_PATCH := eco/cascade_sat/function.patch
