@@ -264,7 +264,8 @@ slice 0 on a common period count. Slice 0's ``cas_in_valid`` must be held low.
 
 A chain is brought up in this order:
 
-1. Run both clocks, and assert ``rst_n`` and ``axil_rst_n`` of every slice.
+1. Run both clocks, and assert ``rst_n`` and ``axil_rst_n`` of every slice. Each reset
+   pin must stay low for at least four cycles of its own clock.
 2. Release both resets, in any order. No AXI4-Lite access is taken until both domains
    of a slice have left reset.
 3. With ``COMBINE_EN`` at its default of 0, write ``CASCADE_LAG`` = 4k into slice k,

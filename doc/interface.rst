@@ -35,13 +35,13 @@ Ports
      - 1
      - asynchronous assert
      - north
-     - reset of the ``clk`` domain, active low
+     - reset of the ``clk`` domain, active low, at least four ``clk`` cycles
    * - ``axil_rst_n``
      - in
      - 1
      - asynchronous assert
      - north
-     - reset of the ``axil_clk`` domain, active low
+     - reset of the ``axil_clk`` domain, active low, at least four ``axil_clk`` cycles
    * - ``s_axis_tvalid``
      - in
      - 1
@@ -232,7 +232,8 @@ below 0x100 are in the ``axil_clk`` domain and are reset by ``axil_rst_n``. Thos
      - RO
      - 23:0 ``freq[a]``, sign-extended to 32 bits
      - 0
-     - NCO frequency of antenna a, a = 0 to 7
+     - NCO frequency of antenna a, a = 0 to ``ANTENNAS`` - 1. The addresses of absent
+       antennas are unlisted.
    * - 0x1000 to 0x1FFF
      - weights
      - RW
@@ -240,10 +241,12 @@ below 0x100 are in the ``axil_clk`` domain and are reset by ``axil_rst_n``. Thos
      - unknown
      - both weight banks
 
-Unused bits read as 0 and are ignored on writes. ``HOLD`` is 1 while the own sum is
-held at zero after alignment and 0 while the slice is unaligned. ``ALIGNED`` is 1 once
-the period counter is aligned. A status event shows in a ``STATUS`` read whose
-handshake comes 32 or more ``clk`` cycles after the event.
+Unused bits read as 0 and are ignored on writes. ``HOLD`` is 1 from the aligning strobe
+until period 258 begins, and 0 while the slice is unaligned. ``ALIGNED`` is 1 once the
+period counter is aligned. A status event shows in a ``STATUS`` read whose AR handshake
+comes 32 or more ``clk`` cycles after the event. A read of ``NCO_FREQ``\ a returns
+``freq[a]`` of a cycle between its AR handshake and RVALID. ``LOOP_EN`` bits and skews of
+antennas at or above ``ANTENNAS`` are stored and read back, and unused.
 The window length may be 1 to 256. The specification plans for 64 to 256.
 
 Writing a 1 to a sticky bit clears it. An event in the same cycle as the clear sets it
@@ -351,7 +354,8 @@ Where requests meet
        never a mix. A loop update whose window ends in that time may or may not be
        applied.
    * - setting ``COMBINE_EN`` or ``LOOP_EN``
-     - Takes effect at the next accepted strobe.
+     - Takes effect at the next accepted strobe. For the combiner, from the beat presented
+       in the cycle after that strobe.
    * - a ``CASCADE_LAG`` write
      - While the effective ``COMBINE_EN`` is 0 the schedule follows the register within
        two ``clk`` cycles of BVALID. While it is 1 the schedule moves to the new lag at

@@ -109,7 +109,7 @@ outcomes:
    * - A second sample of one antenna in a period
      - The later sample is dropped and ``ANTENNA_REPEATED`` is set.
    * - No sample of an antenna in a period
-     - ``ANTENNA_MISSING`` is set. The buffer stores zero (I = Q = 0) for that antenna
+     - ``ANTENNA_MISSING`` is set at the end of that period. The buffer stores zero (I = Q = 0) for that antenna
        and period, the NCO does not advance, and the correlator takes no term.
    * - An antenna that changes its slot
      - No status bit. The sample is processed normally. Only the loop update timing
@@ -117,7 +117,7 @@ outcomes:
    * - ``sym_strobe`` off phase 0, or under 258 periods after the last accepted one
      - The strobe is ignored and ``STROBE_ERROR`` is set.
    * - Samples before the first strobe after ``rst_n``
-     - Dropped. No status bit.
+     - Dropped, whatever their TUSER. No status bit.
 
 A sample is accepted when the ``clk`` domain is out of reset, the slice is aligned,
 ``s_axis_tvalid`` is 1, the antenna index is in range and the antenna has not yet been
@@ -318,7 +318,8 @@ One detector serves all eight antennas, one window a cycle. It finds the angle o
      - 1
 
 The magnitude grows by about 1.65 times, and with the fold it stays below 2^27, so 28
-bits never overflow. The result is within about 0.02 degrees of the true angle.
+bits never overflow. The error of the result is within about 0.02 degrees for sums of
+2^16 or more.
 
 Loop filter
 -----------
@@ -332,8 +333,9 @@ of a completed window, if the antenna's loop is enabled:
 - ``freq_new = sat_24(rne(integ[a], 8))``, using the new integrator
 - ``dphase = rne(e x 2^8, KP_SHIFT)``, taken modulo 2^24
 
-The pair (``dphase``, ``freq_new``) becomes the antenna's pending update. If the loop
-is not enabled at that point, the window is dropped and nothing changes.
+The pair (``dphase``, ``freq_new``) becomes the antenna's pending update. If the
+antenna's effective ``LOOP_EN`` is 0 when the window's last pilot sample arrives (either
+value when it changes in that cycle), the window is dropped and nothing changes.
 
 As a worked case, a window that ends with e = 256 (1.4 degrees) with KP_SHIFT = 2 and
 KI_SHIFT = 8 adds 65,536 to the integrator, which gives ``freq_new`` = 256 from a
@@ -381,7 +383,8 @@ rule above.
 If a second window of the same antenna ends before the first update has been applied
 (only possible with windows of three samples or fewer), the later update replaces the
 earlier one. A window whose last sample arrives in the cycle before a pilot strobe is
-complete and is not counted as an overrun.
+complete and is not counted as an overrun. A window whose last sample would arrive in
+the cycle of a pilot strobe is discarded and counted as an overrun.
 
 Eight windows can end in one period when the skews are equal. Their last samples still
 arrive in different cycles, and the detector and the filter take a new antenna every
@@ -433,7 +436,7 @@ Lane a multiplies its aligned sample s by the weight w of beam b:
 - ``pI = sI*wI - sQ*wQ``
 - ``pQ = sI*wQ + sQ*wI``
 
-Both are exact in 20 bits (at most 522,240 in magnitude). The reduction tree adds the
+Both are exact in 20 bits (at most 523,520 in magnitude). The reduction tree adds the
 eight lane products into the own sum, exact in 23 bits.
 
 Cascade and output schedule
