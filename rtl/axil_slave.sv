@@ -86,6 +86,11 @@ module axil_slave (
     assign local_error = access_write ? !reg_writable : !reg_readable;
     assign tags_equal = req_tag == rsp_tag;
 
+    // Handshake at the end of ACCEPT
+    logic handshake;
+
+    assign handshake = (write_ready && s_axil_awvalid && s_axil_wvalid) || (read_ready && s_axil_arvalid);
+
     // Handshake and response
     always_ff @(posedge axil_clk) begin
         if (!axil_rst_n) begin
@@ -111,8 +116,10 @@ module axil_slave (
                     end
                 end
 
+                // A master reset by the axil_rst_n pin drops its valids before we see
+                // that reset, so an access is dropped unless its valids are still high.
                 ACCEPT: begin
-                    state <= EXECUTE;
+                    state <= handshake ? EXECUTE : IDLE;
                     write_ready <= 1'b0;
                     read_ready <= 1'b0;
                 end
