@@ -8,17 +8,14 @@ delivers the beams of all 64 antennas. These notes cover what the chain's owner 
 to place, clock, power and bring up the slices. Behaviour is in the specification and
 the ports and registers in the interface specification.
 
-These notes describe release 1.3.1, the 1.3 base with the cascade saturation status
-added in the metal layers alone (Cascade saturation status, below). Release 1.3.1 is
-not signed off yet (run 23), and release 1.3 is the signed-off base. Every figure
+These notes describe release 1.4, laid out by the full flow from ``rtl/``. Every figure
 names the run that made it.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the released database, the patched
-database of the metal-only change (``build/eco_cascade_sat/final.odb``), into
-``build/views/``:
+``make views`` builds the hand-off views from the final database
+(``build/flow/final.odb``) into ``build/views/``:
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +288,7 @@ Cascade saturation status
 -------------------------
 
 Each slice adds its own sum of a beam to the partial sum from the west and clamps the
-27-bit result to 26 bits on its way east. Release 1.3.1 reports every clamp in
+27-bit result to 26 bits on its way east. The slice reports every clamp in
 ``STATUS[23:16]`` (``CASCADE_SAT``), one bit a beam, so software can tell which beam
 overflowed in which slice and turn that beam's weights down there or upstream.
 
@@ -446,6 +443,10 @@ flop's SI, so new loads of QN come on top of the chain.
 Metal-only ECO
 --------------
 
+The scripts of this section run at commit cb23255, where the Makefile includes
+``eco/eco.mk`` and ``eco/cascade_sat/cascade_sat.mk`` and the base is release 1.3. They
+stay in ``eco/`` for the next change, and release 1.4, a full layout, uses none of them.
+
 A late change to a signed-off slice is made in metal only, so that a top that has
 already placed the block keeps its cells, fill and masks up to M1. The change is a
 Tcl file in ``eco/`` that runs on a copy of the base's final database. It can only
@@ -552,14 +553,13 @@ expects router markers.
 Sign-off and hand-off
 ~~~~~~~~~~~~~~~~~~~~~
 
-The release's change is signed off by the release configuration,
-``signoff/valleybrook.toml``, so ``make signoff`` rebuilds the base, checks it against
-the 1.3 fingerprint, applies the change and signs off the patched database. Its
-``[frozen]`` table starts from the copied base database and keeps ``base_layers``,
-``pins``, ``pin_order``, ``outline`` and ``clock_tree``. The hand-off views, the top
-check, the hold census, the own checks and the layout picture all read the patched
-database (``RELEASE_ODB`` in the Makefile). The trial keeps its own configuration,
-``signoff/valleybrook_eco.toml`` (``make eco-signoff ECO_NAME=trial``).
+A metal-only release is signed off by a configuration whose ``[frozen]`` table starts
+from the copied base database and keeps ``base_layers``, ``pins``, ``pin_order``,
+``outline`` and ``clock_tree``. At cb23255 that is ``signoff/valleybrook.toml`` itself,
+with ``RELEASE_ODB`` in the Makefile on the patched database, so the hand-off views, the
+top check, the hold census, the own checks and the layout picture read it. The trial of
+release 1.3 keeps its own configuration, ``signoff/valleybrook_eco.toml``
+(``make eco-signoff ECO_NAME=trial``).
 
 A metal-only change may not touch a cell's Vt or size, any placement, the fill or the
 layers up to M1. A Vt swap or a resize changes the implant or the diffusion, so it is
@@ -568,60 +568,26 @@ a full ECO through the base flow.
 Function changes
 ~~~~~~~~~~~~~~~~
 
-Release 1.3.1 added the cascade saturation status this way. ``rtl/`` and ``model/``
-stay as release 1.3 built them, because ``make signoff`` rebuilds the base from
-``rtl/``. The change is a patch, ``eco/cascade_sat/function.patch``, that make applies
-to copies in ``build/cascade_sat/rtl`` and ``build/cascade_sat/model`` whenever the
-content of ``rtl/``, ``model/`` or the patch changes (``make cascade-sat-sources``). The
-release's design description, ``eco/cascade_sat/design.json``, names the copies, so the
-testbench, coverage, mutants and sign-off's ``rtl`` check run on 1.3.1. The copies are
-synthesised with the base's ORFS settings in a work folder of their own
-(``make cascade-sat-synth``), and that netlist is ``files.synth`` of the release.
-
-The 1.3.1 netlist keeps every register of the base under its name and adds the eight
-``u_status_registers.cascade_sat`` bits. The changed registers are those eight and the
-eight STATUS read-data registers ``u_status_registers.rsp_rdata[23:16]``, whose next
-state gains the new bit when STATUS is read. Their cones were mapped by hand onto the
-spare kinds, on base nets that already carry the needed signals:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Spares
-     - Base nets read
-   * - clamp, valid and beam decode
-     - 2 XOR2, 3 NOR2, 3 INV, 5 AND2, then 8 AND2 (one a beam)
-     - QN of ``sum_i_q[26:25]``, ``sum_q_q[26:25]``, ``sum_valid_q``, ``sum_beam_q[2:0]``
-   * - each status bit b
-     - NAND2 (not cleared), INV (state), AOI21, NOR2 (reset), SDFHx1 (register)
-     - the sticky bits' clear condition, ``wt_wdata[16+b]``, the status reset
-   * - each read-data bit
-     - 2 AND2 (a STATUS read, shared), then one AO22 a bit on the old next-state net
-     - the STATUS address decode, the WEIGHT state
-   * - shared fan-out
-     - 2 BUFx4 (clear condition, reset)
-     -
-
-``eco/cascade_sat/map_spares.py`` picks each spare by place, nearest to the mean of its
-inputs and loads, the bits' own gates first from their register backwards, and writes
-``eco/cascade_sat/change.txt``: every used spare with the net on each pin that the
-change sets, and the eight read-data registers' D pins as ``rewire`` lines. The
-registers are spare scan flops on leaves of the ungated ``clk`` tree and keep their
-clock, their chain and their place in it. ``eco/cascade_sat/apply_change.tcl`` applies
-the file in the change step. The spares keep their names, and the equivalence check
-matches them with the synthesised registers without any rename.
-``scripts/spare_report.py --change`` holds each used spare to the nets named in the
-file, every free spare to its tie, and reports both by kind and cluster.
+A change of function keeps ``rtl/`` as the base was built from it, because the base
+is rebuilt from ``rtl/``. The change is a patch in its own folder, such as
+``eco/cascade_sat/function.patch``, that make applies to copies under ``build/``
+whenever the content of ``rtl/``, ``model/`` or the patch changes. The change's design
+description names the copies, so the testbench, coverage, mutants and sign-off's
+``rtl`` check run on the new function, and the copies are synthesised with the base's
+ORFS settings in a work folder of their own. That netlist is ``files.synth`` of the
+release. The changed registers' cones are then mapped onto spare kinds by a script
+(``eco/cascade_sat/map_spares.py``), which picks each spare by place and writes the
+change file: every used spare with the net on each pin that the change sets, and
+``rewire`` lines for register D pins that move. ``scripts/spare_report.py --change``
+holds each used spare to the nets named in the file and every free spare to its tie.
 
 ``[frozen]`` compares the patched database only with the base that the same run
-rebuilt, and a base that differs from release 1.3 by one legalised cell or filler
-gives the same slacks and counts. ``eco/base_1_3.fingerprint`` therefore holds the
-hashes of every instance with its master, place and orientation (fill, taps and spares
-included) and of the shapes up to M1, written by ``scripts/base_fingerprint.py`` from
-the database of run 20. ``make check-base`` compares the rebuilt
-``build/flow/final.odb`` with it before the change starts, and ``make check-base-bad``
-moves one filler by one site in a copy and expects the check to fail.
+rebuilt. ``scripts/base_fingerprint.py`` therefore writes the hashes of every instance
+with its master, place and orientation (fill, taps and spares included) and of the
+shapes up to M1, and ``eco/base_1_3.fingerprint`` holds those of release 1.3's
+database. ``make check-base`` compares a rebuilt base with it before the change starts,
+and ``make check-base-bad`` moves one filler by one site in a copy and expects the
+check to fail.
 
 SRAM model
 ----------
