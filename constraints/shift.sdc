@@ -7,17 +7,19 @@ source /opt/signoff/sdc.tcl
 set shift_period 10000.0
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name axil_clk -period $shift_period [get_ports axil_clk]
-set_clock_uncertainty -setup 25 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+set setup_uncertainty 25
+set hold_uncertainty 8
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # Pin skew between clk and axil_clk
-# The top may deliver the two clock pins of a slice up to 15 ps apart either way,
-# because axil_clk comes from its divider. Paths between the two clocks carry that
-# on top of the general uncertainty, in both directions.
+# The top may deliver the two clock pins up to 15 ps apart either way, because
+# axil_clk comes from a divider in its tree. Paths between the two clocks take that
+# on top of the general uncertainty, which an inter-clock uncertainty replaces.
 set pin_skew 15
 foreach {from to} {clk axil_clk axil_clk clk} {
-    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {25 + $pin_skew}]
-    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {8 + $pin_skew}]
+    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {$setup_uncertainty + $pin_skew}]
+    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {$hold_uncertainty + $pin_skew}]
 }
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
