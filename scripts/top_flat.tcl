@@ -55,6 +55,17 @@ proc constrain {clock_ports} {
     set_clock_uncertainty -hold 8 [all_clocks]
     set_propagated_clock [all_clocks]
 
+    # Pin skew between clk and axil_clk of each slice
+    # As in the block's constraints, the crossings carry the 15 ps on top of the
+    # general uncertainty, which an inter-clock uncertainty replaces.
+    set pin_skew 15
+    foreach {index clk axil_clk} $clock_ports {
+        foreach {from to} [list clk_$index axil_clk_$index axil_clk_$index clk_$index] {
+            set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {25 + $pin_skew}]
+            set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {8 + $pin_skew}]
+        }
+    }
+
     # Scan shift and test bypasses are off in functional mode.
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
@@ -238,6 +249,18 @@ if {$scope eq "alone"} {
     write_unconstrained $output/unconstrained_alone_$corner_name.txt
     report_worst {0 0} max
     report_worst {0 0} min
+
+    # Worst crossing each way, with the pin skew in its uncertainty
+    foreach {from to} {clk_0 axil_clk_0 axil_clk_0 clk_0} {
+        set texts {}
+        foreach side {max min} {
+            set ends [find_timing_paths -path_delay $side -from [get_clocks $from] -to [get_clocks $to]]
+            lappend texts [slack_text [expr {[llength $ends] ? 1e12 * [[lindex $ends 0] slack] : ""}]]
+        }
+        puts [format "top_flat: %s alone, %s to %s, setup %s, hold %s" $corner_name $from $to {*}$texts]
+        report_checks -path_delay min -from [get_clocks $from] -to [get_clocks $to] -format full_clock_expanded
+    }
+
     set channel [open $alone_table w]
     dict for {name sides} $inside {
         set times [dict get $sides 0]
@@ -362,13 +385,17 @@ close $channel
 
 # Clock latency of each slice
 # The integration notes (Cascade timing) allow 50 ps either way between the clk pins
-# of two neighbours, with clk and axil_clk of a slice at the same latency. The skewed
-# case makes every odd slice 50 ps late, so each hop sees +50 ps or -50 ps.
+# of two neighbours. The skewed case makes every odd slice 50 ps late, so each hop
+# sees +50 ps or -50 ps. axil_skew moves a slice's axil_clk against its clk in every
+# case. It is 0 here, because the inter-clock uncertainty already covers the 15 ps
+# that the integration notes (Clocks) allow between the two.
 set skew_budget 50
 set cases [dict create aligned {} skewed {}]
+set axil_skew [dict create]
 for {set k 0} {$k < $slices} {incr k} {
     dict set cases aligned $k 0
     dict set cases skewed $k [expr {$k % 2 ? $skew_budget : 0}]
+    dict set axil_skew $k 0
 }
 if {[info exists ::env(TOP_CASE)]} {
     source $::env(TOP_CASE)
@@ -376,10 +403,18 @@ if {[info exists ::env(TOP_CASE)]} {
 set cascade_width [tcl::mathop::+ {*}[lmap {name msb} $buses {expr {$msb + 1}}]]
 
 dict for {case latencies} $cases {
+    set texts {}
     dict for {k latency} $latencies {
-        set_clock_latency -source $latency [get_clocks [list clk_$k axil_clk_$k]]
+        set axil_latency [expr {$latency + [dict get $axil_skew $k]}]
+        set_clock_latency -source $latency [get_clocks clk_$k]
+        set_clock_latency -source $axil_latency [get_clocks axil_clk_$k]
+        set text [format "slice_%d %+g" $k $latency]
+        if {$axil_latency != $latency} {
+            append text [format " (axil_clk %+g)" $axil_latency]
+        }
+        lappend texts $text
     }
-    puts "top_flat: $corner_name $case, clock source latency [join [lmap {k latency} $latencies {format "slice_%d %+g" $k $latency}] {, }] ps"
+    puts "top_flat: $corner_name $case, clock source latency [join $texts {, }] ps"
     collect_slacks
 
     foreach pair [dict keys $endpoint_count] {
