@@ -82,7 +82,8 @@ Two make targets read ``build/views`` alone, whatever run made it:
 
 ``make check-views-bad`` and ``make top-check-bad`` run them on bad inputs (a LEF with
 six planted faults, a slice off the 0.192 um grid, an M7 obstruction on a reserved
-track, a 600 um gap in the cascade, a neighbour clocked 200 ps late in the flat row),
+track, a 600 um gap in the cascade, a neighbour clocked 200 ps late in the flat row,
+and in the flat row ``axil_clk`` 60 ps late at slice 3 and 60 ps early at slice 5),
 each of which must fail on its own fault.
 ``make own-checks`` runs all four.
 
@@ -117,8 +118,8 @@ Every hop from slice k to slice k+1 is a register-to-register path. ``cas_out_*`
 leave a register at the east edge, and ``cas_in_*`` enter one at the west edge, so the
 hold slack of a hop depends on when the top's tree delivers ``clk`` to the two slices.
 The top's tree must keep the ``clk`` pins of any two neighbours within 50 ps of each
-other, either way, and must give ``clk`` and ``axil_clk`` of one slice the same
-latency.
+other, either way. Within one slice, ``axil_clk`` may reach its pin up to 15 ps before
+or after ``clk`` (Clocks, below).
 
 ``make top-check`` first times the hops from the Liberty views, with the clock at
 every slice's ``clk`` pin at the same time. The figures are the same on all seven
@@ -141,14 +142,17 @@ It then times the whole row flat in sta (``scripts/top_flat.tcl``), one session 
 corner, from eight copies of the final netlist, each with the block's SPEF of that
 corner. Each hop is a straight 9.6 um wire across the channel at the platform's wire
 estimate. The constraints are the block's functional mode: propagated clocks driven by
-a BUFx8 at each clock port, 25 ps of setup and 8 ps of hold uncertainty, 5% OCV on
+a BUFx8 at each clock port, 25 ps of setup and 8 ps of hold uncertainty (40 ps and
+23 ps between ``clk`` and ``axil_clk`` of a slice, for their pin skew), 5% OCV on
 cells and nets and 10% on the SRAM, and ``scan_en`` and ``test_mode`` held at 0. Each
 slice has separate clocks on separate row ports, each with a driving cell, so that a
 source latency can move one slice against its neighbours while the hops are still
 timed as synchronous paths. The row is timed once with the clocks aligned and once
 with every odd slice 50 ps late. In the skewed case the hop into a late slice loses 50
 ps of hold and the hop out of it 50 ps of setup, so both signs of the budget are
-timed. The worst slacks, from the views of run 20 (release 1.3), are:
+timed. The worst slacks, from the views of run 20 (release 1.3), are below. They were
+taken before the pin skew entered the constraints, so the crossings inside a slice had
+only the general uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +219,14 @@ Clocks
 
 ``clk`` and ``axil_clk`` enter at the north centre. ``axil_clk`` must be clk/2 from the
 same generator, with its rising edge on every other rising edge of ``clk``. The block
-has no synchronizer between them and was timed with both edges at the pins at once, so
-the top must deliver both clocks of a slice with the same latency.
+has no synchronizer between them.
+
+The top may deliver the two clock pins of one slice up to 15 ps apart, either way, at
+SS and at FF. The block's constraints and the flat row of ``make top-check`` time every
+path between the two clocks with that much more uncertainty. We expect ``axil_clk`` to
+come from a divider at the top, whose clock-to-output changes from SS to FF. A top that
+matches it with buffer delay on the ``clk`` branch tracks that change within a few ps,
+and the rest of the 15 ps is the two branches' own skew.
 
 The insertion delay inside the slice, from its clock pin to its registers and SRAMs on
 the rising edge, is given by the Liberty views (``min_clock_tree_path`` and

@@ -29,7 +29,9 @@ Ports
      - 1
      -
      - north
-     - clk/2, rising edges on every other rising edge of ``clk``
+     - clk/2, rising edges on every other rising edge of ``clk``. At the pins it may
+       lead or lag ``clk`` by up to 15 ps at SS and at FF, because the top makes it
+       with a divider.
    * - ``rst_n``
      - in
      - 1

@@ -223,7 +223,7 @@ Other targets:
 | `make check-spares` | the spare cells of the final database (`SPARE_DB=` another) by kind and clock, their area, reach and connections, against the plan of the global placement stage |
 | `make check-spares-bad` | the spare report on five planted faults in copies of that database, each of which must fail |
 | `make check-views` | the views held to each other: outline, pins and layers of LEF and GDS, supply straps, pins clear of obstructions, reserved M7 tracks, Liberty and netlist pins |
-| `make top-check` | eight slices in a row from the views: reserved M7 tracks over the row, cascade setup and hold between neighbours at SS and FF, and the row timed flat from eight netlists with their SPEF, aligned and with 50 ps of neighbour skew |
+| `make top-check` | eight slices in a row from the views: reserved M7 tracks over the row, cascade setup and hold between neighbours at SS and FF, and the row timed flat from eight netlists with their SPEF, aligned and with 50 ps of neighbour skew, the crossings inside each slice with 15 ps of pin skew between `clk` and `axil_clk` |
 | `make check-views-bad`, `make top-check-bad` | the same checks on planted faults, each of which must fail |
 | `make signoff` | everything from a clean checkout: the 1.3 base to GDS, its fingerprint check, the 1.3.1 synthesis, the metal-only change, the views and own checks on the patched database, then the full sign-off run (`SIGNOFF_FLAGS=--record` writes its figures to `runs/signoff.csv`) |
 | `make picture` | the layout picture above, from the final database |
