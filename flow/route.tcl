@@ -23,9 +23,12 @@ global_route -end_incremental -congestion_report_file $flow_build/reports/route_
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # The long SRAM input nets read 17 ps below this estimate once extracted, so
-# their clock pins get that much more hold uncertainty, here only.
+# their clock pins get that much more hold uncertainty, here only. A pin's own
+# uncertainty replaces the clock's, so the setup figure is set again with it.
 foreach sram [get_cells -filter "ref_name == $sram_master"] {
-    set_clock_uncertainty -hold [expr {8 + 17}] [get_pins [get_full_name $sram]/$sram_clock_pin]
+    set sram_clock [get_pins [get_full_name $sram]/$sram_clock_pin]
+    set_clock_uncertainty -setup 25 $sram_clock
+    set_clock_uncertainty -hold [expr {8 + 17}] $sram_clock
 }
 repair_hold $route_hold_margin
 global_route -start_incremental
