@@ -16,7 +16,7 @@
     "rtl/angle_detector.sv",
     "rtl/loop_filter.sv",
     "rtl/alignment_buffer.sv",
-    "rtl/lag_delay.sv",
+    "rtl/lane_word.sv",
     "rtl/weight_bank.sv",
     "rtl/combiner_lane.sv",
     "rtl/reduction_tree.sv",

@@ -1011,10 +1011,27 @@ module valleybrook_model #(
     return s < 0 ? 0 : symbol_set[s];
   endfunction
 
+  // The banks are read for every aligned time on the schedule of lag 0, so a beat takes
+  // the new word when it would leave at lag 0 from the settle cycle on. The older words
+  // are dropped once every beat that may use them has left at any lag.
+  localparam int LAG_LIMIT = 31;
+
   function automatic void settle_weights(int bank, int index);
-    if (weight_choices[bank][index] > 1 && cycle >= weight_settle[bank][index]) begin
+    if (weight_choices[bank][index] > 1 && cycle >= weight_settle[bank][index] + LAG_LIMIT + 4) begin
       weight_word[bank][index][0] = weight_word[bank][index][weight_choices[bank][index] - 1];
       weight_choices[bank][index] = 1;
+    end
+  endfunction
+
+  // candidate words of a bank for beam b of aligned time tau: the first and the count
+  function automatic void weight_candidates(int bank, int index, int tau, int beam, output int first,
+                                            output int count);
+    settle_weights(bank, index);
+    count = weight_choices[bank][index];
+    first = 0;
+    if (count > 1 && align_cycle + 10 * (longint'(tau) + SCHEDULE_PERIODS) + beam >= weight_settle[bank][index]) begin
+      first = count - 1;
+      count = 1;
     end
   endfunction
 
@@ -1048,6 +1065,8 @@ module valleybrook_model #(
     int set;
     int index;
     int count;
+    int first [2];
+    int choices [2];
     longint part_i [2][3];
     longint part_q [2][3];
     for (int k = 0; k < 9; k++) begin
@@ -1059,15 +1078,15 @@ module valleybrook_model #(
     set = weight_set_of(tau);
     index = set * 8 + beam;
     for (int bank = 0; bank < 2; bank++) begin
-      settle_weights(bank, index);
+      weight_candidates(bank, index, tau, beam, first[bank], choices[bank]);
       if (!weight_known[bank][index])
         hazard($sformatf("weight word bank %0d set %0d beam %0d used before it was written", bank, set, beam));
-      for (int c = 0; c < weight_choices[bank][index]; c++)
-        bank_part(bank, tau, weight_word[bank][index][c], part_i[bank][c], part_q[bank][c]);
+      for (int c = 0; c < choices[bank]; c++)
+        bank_part(bank, tau, weight_word[bank][index][first[bank] + c], part_i[bank][c], part_q[bank][c]);
     end
     count = 0;
-    for (int c0 = 0; c0 < weight_choices[0][index]; c0++)
-      for (int c1 = 0; c1 < weight_choices[1][index]; c1++) begin
+    for (int c0 = 0; c0 < choices[0]; c0++)
+      for (int c1 = 0; c1 < choices[1]; c1++) begin
         sum_i[count] = part_i[0][c0] + part_i[1][c1];
         sum_q[count] = part_q[0][c0] + part_q[1][c1];
         if (signed_field(sum_i[count], 23) != sum_i[count] || signed_field(sum_q[count], 23) != sum_q[count])
@@ -1081,11 +1100,13 @@ module valleybrook_model #(
   function automatic bit weight_of(int a, int tau, int beam, output bit [15:0] weight);
     int index;
     int bank;
+    int first;
+    int count;
     index = weight_set_of(tau) * 8 + beam;
     bank = a / 4;
-    settle_weights(bank, index);
-    weight = weight_word[bank][index][0][16 * (a % 4) +: 16];
-    return weight_choices[bank][index] == 1 && weight_known[bank][index];
+    weight_candidates(bank, index, tau, beam, first, count);
+    weight = weight_word[bank][index][first][16 * (a % 4) +: 16];
+    return count == 1 && weight_known[bank][index];
   endfunction
 
   // read-side skew of antenna a at aligned time tau
@@ -1292,7 +1313,7 @@ module valleybrook_model #(
     weight_settle[bank][index] = FOREVER;
   endfunction
 
-  // BVALID has risen: beats use the new word from 16 cycles on
+  // BVALID has risen: beats that leave 16 cycles on at lag 0 use the new word
   function automatic void write_settle_start();
     if (access_weight && access_addr[2] && weight_settle[access_bank][access_index] == FOREVER && !access_reset_hit)
       weight_settle[access_bank][access_index] = response_rise + 16;

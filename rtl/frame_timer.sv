@@ -1,14 +1,15 @@
 // Period counter, symbol settings and slot schedule of the slice. The first strobe after
 // reset aligns the counter, and every accepted strobe takes a copy of the per-symbol
 // registers. The skews and the weight set of a symbol are taken over by the read side
-// 256 periods after its strobe, when the aligned time reaches it. From the counter we
-// decode the fixed slots of the buffers and the lag delay, and from the same counter
-// shifted back by the cascade lag the slots of the weight banks and the cascade.
+// 256 periods after its strobe, when the aligned time reaches it. Every own sum is formed
+// on fixed slots of the counter, whatever the cascade lag. Only the cascade and the read
+// of the sum store follow the counter shifted back by the lag.
 //
 // Slots of a period. The phase and the period p are those of the cycle in which the
-// access is on the SRAM pins, counted from the aligning strobe. The reads at phase 8 of
-// period p and at phase 0 of period p + 1 serve aligned time p - 256. The lagged phase
-// is (phase - CASCADE_LAG) mod 10.
+// access is on the SRAM pins or the register is written, counted from the aligning
+// strobe. Aligned time tau = p - 256 is read at phase 8 of period p and phase 0 of
+// period p + 1, and formed in period p + 1. The lagged phase is (phase - CASCADE_LAG)
+// mod 10.
 //
 //   alignment buffer k       phase    access
 //                            8        read antenna 2k, word p + skew (none at skew 255)
@@ -16,14 +17,15 @@
 //                            0        read antenna 2k+1, word p - 1 + skew
 //                            others   idle
 //
-//   weight bank j            lagged   access
-//                            2 to 9   read beam 0 to 7, word {set, beam}
-//                            0        register access (or any cycle while unaligned)
-//                            1        idle
+//   weight bank j            phase    access
+//                            1 to 8   read beam 0 to 7, word {set, beam}
+//                            9        register access (or any cycle while unaligned)
+//                            0        idle
 //
-// The lag delay takes antennas 2k at phase 0 and 2k+1 at phase 2, and passes a word to
-// the lanes at lagged phase 4. Beam b then reaches the lanes at lagged phase 4 + b and
-// the cascade output at lagged phase b of the period after next.
+// The lanes take antennas 2k at phase 0 and 2k+1 at phase 2 of period p + 1, and beam
+// b of aligned time tau is written to the sum store at phase 6 + b, counted on into
+// period p + 2. The beat leaves at lagged phase b of lagged period tau + 258, and the
+// store is read for it three cycles earlier.
 
 module frame_timer (
     input  logic        clk,
@@ -66,20 +68,22 @@ module frame_timer (
     output logic [7:0]  buffer_period,
     output logic [63:0] read_skew,
 
-    output logic        slot_write_even,
-    output logic        slot_write_odd,
-    output logic [1:0]  slot_index,
-    output logic [4:0]  slot_set,
-    output logic        slot_hold,
-    output logic        lane_load,
-    output logic [1:0]  beat_index,
+    output logic        lane_load_even,
+    output logic        lane_load_odd,
+    output logic        word_hold,
 
     output logic        bank_beat,
     output logic [2:0]  bank_beam,
+    output logic [4:0]  beat_set,
     output logic        bank_free,
 
+    output logic        store_write,
+    output logic [1:0]  store_index,
+    output logic [2:0]  store_beam,
+
     output logic        cascade_slot,
-    output logic [2:0]  cascade_beam
+    output logic [2:0]  cascade_beam,
+    output logic [1:0]  read_index
 );
 
     localparam logic [8:0] STROBE_DISTANCE = 9'd258;
@@ -248,7 +252,8 @@ module frame_timer (
     end
 
     // Settings in use on the read side, reset so that no read address is unknown
-    logic read_clk;
+    logic       read_clk;
+    logic [4:0] slot_set;
 
     clock_gate u_gate_read (
         .clk     (clk),
@@ -267,13 +272,15 @@ module frame_timer (
         end
     end
 
-    // Buffer and lag delay slots
+    // Fixed slots
     // Each strobe below is registered and describes the cycle after the one in which it
-    // is decoded, whose phase is phase_q + 2. The slot written at phase 0 holds aligned
+    // is decoded, whose phase is phase_q + 2. The word loaded at phase 0 holds aligned
     // time since_align_q - 256, which is held while negative.
     logic [7:0] period_ahead;
+    logic [3:0] phase_ahead;
 
     assign period_ahead = period_q + {7'd0, phase_q >= 4'd8};
+    assign phase_ahead = phase_q >= 4'd8 ? phase_q - 4'd8 : phase_q + 4'd2;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -281,31 +288,57 @@ module frame_timer (
             launch_write <= 1'b0;
             launch_read_odd <= 1'b0;
             capture_odd <= 1'b0;
-            slot_write_even <= 1'b0;
-            slot_write_odd <= 1'b0;
+            lane_load_even <= 1'b0;
+            lane_load_odd <= 1'b0;
+            bank_beat <= 1'b0;
+            bank_free <= 1'b0;
+            store_write <= 1'b0;
             buffer_period <= 8'd0;
-            slot_index <= 2'd0;
-            slot_hold <= 1'b1;
+            word_hold <= 1'b1;
         end else begin
             launch_read_even <= aligned && phase_q == 4'd5;
             launch_write <= aligned && phase_q == 4'd6;
             launch_read_odd <= aligned && phase_q == 4'd7;
-            slot_write_even <= aligned && phase_q == 4'd8;
+            lane_load_even <= aligned && phase_q == 4'd8;
             capture_odd <= aligned && phase_q == 4'd9;
-            slot_write_odd <= aligned && phase_q == 4'd0;
+            lane_load_odd <= aligned && phase_q == 4'd0;
+            bank_beat <= aligned && (phase_q <= 4'd5 || phase_q >= 4'd8);
+            bank_free <= !aligned || phase_q == 4'd6;
+            store_write <= aligned && (phase_q <= 4'd1 || phase_q >= 4'd4);
             buffer_period <= period_ahead;
-            slot_index <= period_ahead[1:0] - 2'd1;
-            slot_hold <= since_align_q < 9'd256;
+            word_hold <= since_align_q < 9'd256;
+        end
+    end
+
+    // Beams of the bank reads and the store writes. At phases 6 to 9 of period p the
+    // tree forms aligned time p - 257, and at phases 0 to 3 aligned time p - 258.
+    always_ff @(posedge clk) begin
+        bank_beam <= phase_ahead[2:0];
+        if (phase_ahead >= 4'd6) begin
+            store_beam <= 3'(phase_ahead - 4'd6);
+            store_index <= period_ahead[1:0] - 2'd1;
+        end else begin
+            store_beam <= 3'(phase_ahead + 4'd4);
+            store_index <= period_ahead[1:0] - 2'd2;
+        end
+    end
+
+    // Weight set of the next word, taken at phase 9 because the read side may take over
+    // a new symbol at phase 7 of the period in which the banks still read the old one.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            beat_set <= 5'd0;
+        end else if (aligned_q && phase_q == 4'd8) begin
+            beat_set <= slot_set;
         end
     end
 
     // Lagged schedule
     // The lagged time runs CASCADE_LAG cycles behind the period counter. We count its
-    // phase and the slot of the lag delay (its period minus one, modulo 4). In every
+    // phase and the aligned time, modulo 4, whose beats leave in its period. In every
     // cycle while the combiner is off, and once after each accepted strobe, we compute
-    // both afresh from the period counter and the register. While the combiner is off
-    // the reads therefore follow the register, and the beats right after the strobe
-    // that enables it, whose reads come before that strobe, already use the new lag.
+    // both afresh from the period counter and the register. Only the cascade and the
+    // store read follow this count, so a new lag moves no word or sum in flight.
     logic [3:0] lag_units_q;
     logic [1:0] lag_tens_q;
     logic [4:0] lag_sum;
@@ -336,22 +369,23 @@ module frame_timer (
         end
     end
 
-    // The lagged time of the next cycle is 10 x period_q + phase_q + 2 - CASCADE_LAG.
+    // The lagged time of the next cycle is 10 x period_q + phase_q + 2 - CASCADE_LAG, and
+    // beats of aligned time tau leave in lagged period tau + 258.
     always_comb begin
         lag_sum = {1'b0, phase_q} + 5'd12 - {1'b0, lag_units_q};
         if (lag_sum >= 5'd20) begin
             follow_phase = 4'(lag_sum - 5'd20);
-            follow_index = period_q[1:0] - lag_tens_q;
+            follow_index = period_q[1:0] - lag_tens_q + 2'd3;
         end else if (lag_sum >= 5'd10) begin
             follow_phase = 4'(lag_sum - 5'd10);
-            follow_index = period_q[1:0] - lag_tens_q - 2'd1;
+            follow_index = period_q[1:0] - lag_tens_q + 2'd2;
         end else begin
             follow_phase = lag_sum[3:0];
-            follow_index = period_q[1:0] - lag_tens_q - 2'd2;
+            follow_index = period_q[1:0] - lag_tens_q + 2'd1;
         end
     end
 
-    // Lagged phase and slot of the next cycle
+    // Lagged phase and aligned time of the next cycle
     always_comb begin
         if (strobe_accept || !combine_en) begin
             lag_phase = follow_phase;
@@ -375,27 +409,22 @@ module frame_timer (
         end
     end
 
-    // In the next cycle the cascade decides for the beat that leaves three cycles later.
+    // In the next cycle the cascade decides for the beat that leaves three cycles later,
+    // and the store is read for it. That beat falls in the next lagged period from
+    // lagged phase 7 on.
     assign cascade_phase = lag_phase >= 4'd7 ? lag_phase - 4'd7 : lag_phase + 4'd3;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            lane_load <= 1'b0;
-            bank_beat <= 1'b0;
-            bank_free <= 1'b0;
             cascade_slot <= 1'b0;
         end else begin
-            lane_load <= aligned && lag_phase == 4'd3;
-            bank_beat <= aligned && lag_phase >= 4'd1 && lag_phase <= 4'd8;
-            bank_free <= !aligned || lag_phase == 4'd9;
             cascade_slot <= cascade_phase <= 4'd7;
         end
     end
 
     always_ff @(posedge clk) begin
-        beat_index <= lag_index;
-        bank_beam <= 3'(lag_phase - 4'd1);
         cascade_beam <= cascade_phase[2:0];
+        read_index <= lag_index + {1'b0, lag_phase >= 4'd7};
     end
 
 endmodule

@@ -1,16 +1,27 @@
-// Reduction tree: the own sum of the eight lane products. The first stage reduces the
-// eight products in carry-save form to two rows and the second adds them. The sum is
-// exact in 23 bits, so the rows are kept modulo 2^23. The own sum is zero for a beat
-// that the cascade does not take, and for a held aligned time, whose flag follows the
-// lane word through the lanes.
+// Reduction tree: the own sum of the eight lane products, and the store that holds it
+// for the cascade lag. The first stage reduces the eight products in carry-save form to
+// two rows and the second adds them into the store entry of its aligned time (modulo 4)
+// and beam. The cascade side reads the entry of the beat that it schedules. The sum is
+// exact in 23 bits, so the rows are kept modulo 2^23. It is stored as zero for a held
+// aligned time, whose flag follows the lane word through the lanes, and it is read as
+// zero for a beat that the cascade does not take.
 
 module reduction_tree #(
     parameter int ANTENNAS = 8
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    scan_en,
+    input  logic                    schedule_on,
     input  logic [40*ANTENNAS-1:0]  products,
     input  logic                    lane_hold,
+
+    input  logic                    store_write,
+    input  logic [1:0]              store_index,
+    input  logic [2:0]              store_beam,
+
+    input  logic [1:0]              read_index,
+    input  logic [2:0]              read_beam,
     input  logic                    own_enable,
     output logic [45:0]             own_sum
 );
@@ -99,7 +110,8 @@ module reduction_tree #(
         carry_q_q <= carry_q;
     end
 
-    // Hold flag, three cycles behind the lane word to meet its beat at the last stage
+    // Hold flag, three cycles behind the lane word's flag, which spans every beat of the
+    // word at the last stage
     logic [2:0] hold_q;
 
     always_ff @(posedge clk) begin
@@ -111,10 +123,52 @@ module reduction_tree #(
     end
 
     // Own sum, {Q, I}
+    logic [45:0] formed;
+
+    assign formed[22:0] = hold_q[2] ? 23'd0 : sum_i_q + carry_i_q;
+    assign formed[45:23] = hold_q[2] ? 23'd0 : sum_q_q + carry_q_q;
+
+    // Sum store, four aligned times by eight beams
+    // Every entry is written with zero while the slice is unaligned. The first beats after
+    // alignment read entries of aligned times that were never formed, and must find the
+    // held sum there.
+    logic [45:0] stored [4][8];
+
+    for (genvar t = 0; t < 4; t++) begin : gen_time
+        for (genvar b = 0; b < 8; b++) begin : gen_beam
+            logic        entry_clk;
+            logic [45:0] entry;
+
+            clock_gate u_gate_entry (
+                .clk     (clk),
+                .enable  (!schedule_on
+                          || (store_write && store_index == 2'(t) && store_beam == 3'(b))),
+                .scan_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            always_ff @(posedge entry_clk) begin
+                entry <= formed;
+            end
+
+            assign stored[t][b] = entry;
+        end
+    end
+
+    // Store read
+    // The aligned time is chosen first, because it changes once a period and the beam in
+    // every cycle.
+    logic [45:0] beam_sums [8];
+
+    always_comb begin
+        for (int b = 0; b < 8; b++) begin
+            beam_sums[b] = stored[read_index][b];
+        end
+    end
+
     always_ff @(posedge clk) begin
-        if (own_enable && !hold_q[2]) begin
-            own_sum[22:0] <= sum_i_q + carry_i_q;
-            own_sum[45:23] <= sum_q_q + carry_q_q;
+        if (own_enable) begin
+            own_sum <= beam_sums[read_beam];
         end else begin
             own_sum <= 46'd0;
         end

@@ -1,8 +1,8 @@
 // Valleybrook-BF receive beam combiner slice. Samples of each antenna are derotated by
 // a per-antenna NCO that a pilot-locked loop steers, written to the alignment buffers
-// and read back at each antenna's skew. The aligned words wait for the cascade lag, are
-// weighted per beam in the lanes, summed in the tree and added to the upstream partial
-// sum, which leaves on the cascade output.
+// and read back at each antenna's skew. The aligned words are weighted per beam in the
+// lanes and summed in the tree, and each own sum waits in a store for the cascade lag
+// before it is added to the upstream partial sum, which leaves on the cascade output.
 
 module valleybrook #(
     parameter int ANTENNAS = 8,
@@ -187,18 +187,19 @@ module valleybrook #(
     logic        capture_odd;
     logic [7:0]  buffer_period;
     logic [63:0] read_skew;
-    logic        slot_write_even;
-    logic        slot_write_odd;
-    logic [1:0]  slot_index;
-    logic [4:0]  slot_set;
-    logic        slot_hold;
-    logic        lane_load;
-    logic [1:0]  beat_index;
+    logic        lane_load_even;
+    logic        lane_load_odd;
+    logic        word_hold;
     logic        bank_beat;
     logic [2:0]  bank_beam;
+    logic [4:0]  beat_set;
     logic        bank_free;
+    logic        store_write;
+    logic [1:0]  store_index;
+    logic [2:0]  store_beam;
     logic        cascade_slot;
     logic [2:0]  cascade_beam;
+    logic [1:0]  read_index;
 
     frame_timer u_frame_timer (
         .clk              (clk),
@@ -235,18 +236,19 @@ module valleybrook #(
         .capture_odd      (capture_odd),
         .buffer_period    (buffer_period),
         .read_skew        (read_skew),
-        .slot_write_even  (slot_write_even),
-        .slot_write_odd   (slot_write_odd),
-        .slot_index       (slot_index),
-        .slot_set         (slot_set),
-        .slot_hold        (slot_hold),
-        .lane_load        (lane_load),
-        .beat_index       (beat_index),
+        .lane_load_even   (lane_load_even),
+        .lane_load_odd    (lane_load_odd),
+        .word_hold        (word_hold),
         .bank_beat        (bank_beat),
         .bank_beam        (bank_beam),
+        .beat_set         (beat_set),
         .bank_free        (bank_free),
+        .store_write      (store_write),
+        .store_index      (store_index),
+        .store_beam       (store_beam),
         .cascade_slot     (cascade_slot),
-        .cascade_beam     (cascade_beam)
+        .cascade_beam     (cascade_beam),
+        .read_index       (read_index)
     );
 
     // Sample input, NCO and derotator
@@ -431,29 +433,23 @@ module valleybrook #(
         );
     end
 
-    // Lag delay
+    // Lane word
     logic [24*ANTENNAS-1:0] lane_samples;
     logic                   lane_hold;
-    logic [4:0]             beat_set;
 
-    lag_delay #(
+    lane_word #(
         .ANTENNAS (ANTENNAS)
-    ) u_lag_delay (
-        .clk             (clk),
-        .rst_n           (sync_rst_n),
-        .scan_en         (scan_en),
-        .schedule_on     (schedule_on),
-        .buffer_samples  (buffer_samples),
-        .slot_write_even (slot_write_even),
-        .slot_write_odd  (slot_write_odd),
-        .slot_index      (slot_index),
-        .slot_set        (slot_set),
-        .slot_hold       (slot_hold),
-        .lane_load       (lane_load),
-        .beat_index      (beat_index),
-        .lane_samples    (lane_samples),
-        .lane_hold       (lane_hold),
-        .beat_set        (beat_set)
+    ) u_lane_word (
+        .clk            (clk),
+        .rst_n          (sync_rst_n),
+        .scan_en        (scan_en),
+        .schedule_on    (schedule_on),
+        .buffer_samples (buffer_samples),
+        .lane_load_even (lane_load_even),
+        .lane_load_odd  (lane_load_odd),
+        .word_hold      (word_hold),
+        .lane_samples   (lane_samples),
+        .lane_hold      (lane_hold)
     );
 
     // Weight banks
@@ -512,12 +508,19 @@ module valleybrook #(
     reduction_tree #(
         .ANTENNAS (ANTENNAS)
     ) u_reduction_tree (
-        .clk        (clk),
-        .rst_n      (sync_rst_n),
-        .products   (products),
-        .lane_hold  (lane_hold),
-        .own_enable (own_enable),
-        .own_sum    (own_sum)
+        .clk         (clk),
+        .rst_n       (sync_rst_n),
+        .scan_en     (scan_en),
+        .schedule_on (schedule_on),
+        .products    (products),
+        .lane_hold   (lane_hold),
+        .store_write (store_write),
+        .store_index (store_index),
+        .store_beam  (store_beam),
+        .read_index  (read_index),
+        .read_beam   (cascade_beam),
+        .own_enable  (own_enable),
+        .own_sum     (own_sum)
     );
 
     cascade_adder u_cascade_adder (

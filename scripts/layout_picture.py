@@ -25,7 +25,7 @@ UNITS = [
     ("gen_buffer[1]", (20, 110, 200), True),
     ("gen_buffer[2]", (70, 200, 170), True),
     ("gen_buffer[3]", (60, 70, 170), True),
-    ("u_lag_delay", (215, 180, 135), False),
+    ("u_lane_word", (215, 180, 135), False),
     ("gen_lane[0]", (255, 150, 215), False),
     ("gen_lane[1]", (225, 40, 190), False),
     ("gen_lane[2]", (170, 20, 130), False),
