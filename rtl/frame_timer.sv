@@ -78,12 +78,11 @@ module frame_timer (
     output logic        bank_free,
 
     output logic        store_write,
-    output logic [1:0]  store_index,
-    output logic [2:0]  store_beam,
+    output logic [4:0]  store_entry,
 
     output logic        cascade_slot,
     output logic [2:0]  cascade_beam,
-    output logic [1:0]  read_index
+    output logic [4:0]  read_entry
 );
 
     localparam logic [8:0] STROBE_DISTANCE = 9'd258;
@@ -310,17 +309,8 @@ module frame_timer (
         end
     end
 
-    // Beams of the bank reads and the store writes. At phases 6 to 9 of period p the
-    // tree forms aligned time p - 257, and at phases 0 to 3 aligned time p - 258.
     always_ff @(posedge clk) begin
         bank_beam <= phase_ahead[2:0];
-        if (phase_ahead >= 4'd6) begin
-            store_beam <= 3'(phase_ahead - 4'd6);
-            store_index <= period_ahead[1:0] - 2'd1;
-        end else begin
-            store_beam <= 3'(phase_ahead + 4'd4);
-            store_index <= period_ahead[1:0] - 2'd2;
-        end
     end
 
     // Weight set of the next word, taken at phase 9 because the read side may take over
@@ -333,21 +323,44 @@ module frame_timer (
         end
     end
 
+    // Store write pointer
+    // The sums enter a ring of 26 entries in the order in which they are formed, one in
+    // each write cycle (phases 6 to 3). 26 is the fewest entries that keep a sum for the
+    // 32 cycles that lag 31 asks for, since 32 cycles hold at most 26 write cycles.
+    logic [4:0] write_next;
+
+    always_comb begin
+        if (!store_write) begin
+            write_next = store_entry;
+        end else if (store_entry == 5'd25) begin
+            write_next = 5'd0;
+        end else begin
+            write_next = store_entry + 5'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            store_entry <= 5'd0;
+        end else begin
+            store_entry <= write_next;
+        end
+    end
+
     // Lagged schedule
-    // The lagged time runs CASCADE_LAG cycles behind the period counter. We count its
-    // phase and the aligned time, modulo 4, whose beats leave in its period. In every
-    // cycle while the combiner is off, and once after each accepted strobe, we compute
-    // both afresh from the period counter and the register. Only the cascade and the
-    // store read follow this count, so a new lag moves no word or sum in flight.
+    // The lagged time runs CASCADE_LAG cycles behind the period counter. In every cycle
+    // while the combiner is off, and once after each accepted strobe, we take its phase
+    // afresh from the period counter and the register, and the lag with it. Only the
+    // cascade and the store read follow this lag, so a new lag moves no sum in flight.
     logic [3:0] lag_units_q;
     logic [1:0] lag_tens_q;
+    logic [3:0] used_units_q;
+    logic [1:0] used_tens_q;
+    logic       follow;
     logic [4:0] lag_sum;
     logic [3:0] follow_phase;
-    logic [1:0] follow_index;
     logic [3:0] lag_phase_q;
-    logic [1:0] lag_index_q;
     logic [3:0] lag_phase;
-    logic [1:0] lag_index;
     logic [3:0] cascade_phase;
 
     always_ff @(posedge clk) begin
@@ -369,49 +382,46 @@ module frame_timer (
         end
     end
 
-    // The lagged time of the next cycle is 10 x period_q + phase_q + 2 - CASCADE_LAG, and
-    // beats of aligned time tau leave in lagged period tau + 258.
+    assign follow = strobe_accept || !combine_en;
+
+    // The lagged phase of the next cycle is phase_q + 2 - CASCADE_LAG, modulo 10.
     always_comb begin
         lag_sum = {1'b0, phase_q} + 5'd12 - {1'b0, lag_units_q};
         if (lag_sum >= 5'd20) begin
             follow_phase = 4'(lag_sum - 5'd20);
-            follow_index = period_q[1:0] - lag_tens_q + 2'd3;
         end else if (lag_sum >= 5'd10) begin
             follow_phase = 4'(lag_sum - 5'd10);
-            follow_index = period_q[1:0] - lag_tens_q + 2'd2;
         end else begin
             follow_phase = lag_sum[3:0];
-            follow_index = period_q[1:0] - lag_tens_q + 2'd1;
         end
     end
 
-    // Lagged phase and aligned time of the next cycle
     always_comb begin
-        if (strobe_accept || !combine_en) begin
+        if (follow) begin
             lag_phase = follow_phase;
-            lag_index = follow_index;
         end else if (lag_phase_q == 4'd9) begin
             lag_phase = 4'd0;
-            lag_index = lag_index_q + 2'd1;
         end else begin
             lag_phase = lag_phase_q + 4'd1;
-            lag_index = lag_index_q;
         end
     end
 
+    // Lag in use, for the read pointer
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             lag_phase_q <= 4'd0;
-            lag_index_q <= 2'd0;
+            used_units_q <= 4'd0;
+            used_tens_q <= 2'd0;
         end else begin
             lag_phase_q <= lag_phase;
-            lag_index_q <= lag_index;
+            if (follow) begin
+                used_units_q <= lag_units_q;
+                used_tens_q <= lag_tens_q;
+            end
         end
     end
 
-    // In the next cycle the cascade decides for the beat that leaves three cycles later,
-    // and the store is read for it. That beat falls in the next lagged period from
-    // lagged phase 7 on.
+    // In the next cycle the cascade decides for the beat that leaves three cycles later.
     assign cascade_phase = lag_phase >= 4'd7 ? lag_phase - 4'd7 : lag_phase + 4'd3;
 
     always_ff @(posedge clk) begin
@@ -424,7 +434,49 @@ module frame_timer (
 
     always_ff @(posedge clk) begin
         cascade_beam <= cascade_phase[2:0];
-        read_index <= lag_index + {1'b0, lag_phase >= 4'd7};
+    end
+
+    // Store read pointer
+    // The store is read for that beat in the next cycle. Its sum was written lag + 1
+    // cycles before, so its entry is the write pointer of the next cycle less the writes
+    // in those cycles: 8 in every whole period, and of the rest all but phases 4 and 5.
+    // We count back for the register's lag and for the lag in use side by side, and
+    // choose between them last, to keep the enables off this path.
+    logic [3:0] since_five;
+    logic [3:0] since_four;
+    logic [4:0] follow_entry;
+    logic [4:0] used_entry;
+
+    // Cycles back from the next cycle to the last phase 5 and phase 4
+    assign since_five = phase_ahead >= 4'd5 ? phase_ahead - 4'd5 : phase_ahead + 4'd5;
+    assign since_four = phase_ahead >= 4'd4 ? phase_ahead - 4'd4 : phase_ahead + 4'd6;
+
+    function automatic logic [4:0] entry_back(input logic [3:0] units, input logic [1:0] tens,
+                                              input logic [4:0] entry, input logic [3:0] five,
+                                              input logic [3:0] four);
+        logic [2:0] periods;
+        logic [3:0] rest;
+        logic [4:0] writes;
+        logic [5:0] back;
+        if (units == 4'd9) begin
+            periods = {1'b0, tens} + 3'd1;
+            rest = 4'd0;
+        end else begin
+            periods = {1'b0, tens};
+            rest = units + 4'd1;
+        end
+        writes = 5'({periods, 3'd0} + {2'd0, rest}
+                    - {5'd0, five != 4'd0 && five <= rest}
+                    - {5'd0, four != 4'd0 && four <= rest});
+        back = {1'b0, entry} - {1'b0, writes};
+        return back[5] ? 5'(back + 6'd26) : back[4:0];
+    endfunction
+
+    assign follow_entry = entry_back(lag_units_q, lag_tens_q, write_next, since_five, since_four);
+    assign used_entry = entry_back(used_units_q, used_tens_q, write_next, since_five, since_four);
+
+    always_ff @(posedge clk) begin
+        read_entry <= follow ? follow_entry : used_entry;
     end
 
 endmodule

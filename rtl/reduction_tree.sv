@@ -1,10 +1,10 @@
 // Reduction tree: the own sum of the eight lane products, and the store that holds it
 // for the cascade lag. The first stage reduces the eight products in carry-save form to
-// two rows and the second adds them into the store entry of its aligned time (modulo 4)
-// and beam. The cascade side reads the entry of the beat that it schedules. The sum is
-// exact in 23 bits, so the rows are kept modulo 2^23. It is stored as zero for a held
-// aligned time, whose flag follows the lane word through the lanes, and it is read as
-// zero for a beat that the cascade does not take.
+// two rows and the second adds them into the next entry of a ring of 26. The cascade
+// side reads the entry of the beat that it schedules. The sum is exact in 23 bits, so
+// the rows are kept modulo 2^23. It is stored as zero for a held aligned time, whose
+// flag follows the lane word through the lanes, and it is read as zero for a beat that
+// the cascade does not take.
 
 module reduction_tree #(
     parameter int ANTENNAS = 8
@@ -17,11 +17,9 @@ module reduction_tree #(
     input  logic                    lane_hold,
 
     input  logic                    store_write,
-    input  logic [1:0]              store_index,
-    input  logic [2:0]              store_beam,
+    input  logic [4:0]              store_entry,
 
-    input  logic [1:0]              read_index,
-    input  logic [2:0]              read_beam,
+    input  logic [4:0]              read_entry,
     input  logic                    own_enable,
     output logic [45:0]             own_sum
 );
@@ -128,47 +126,49 @@ module reduction_tree #(
     assign formed[22:0] = hold_q[2] ? 23'd0 : sum_i_q + carry_i_q;
     assign formed[45:23] = hold_q[2] ? 23'd0 : sum_q_q + carry_q_q;
 
-    // Sum store, four aligned times by eight beams
+    // Sum store
     // Every entry is written with zero while the slice is unaligned. The first beats after
-    // alignment read entries of aligned times that were never formed, and must find the
-    // held sum there.
-    logic [45:0] stored [4][8];
+    // alignment read entries that hold no sum formed since, and must find the held sum.
+    localparam int ENTRIES = 26;
 
-    for (genvar t = 0; t < 4; t++) begin : gen_time
-        for (genvar b = 0; b < 8; b++) begin : gen_beam
-            logic        entry_clk;
-            logic [45:0] entry;
+    logic [45:0] stored [ENTRIES];
 
-            clock_gate u_gate_entry (
-                .clk     (clk),
-                .enable  (!schedule_on
-                          || (store_write && store_index == 2'(t) && store_beam == 3'(b))),
-                .scan_en (scan_en),
-                .gclk    (entry_clk)
-            );
+    for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
+        logic        entry_clk;
+        logic [45:0] entry;
 
-            always_ff @(posedge entry_clk) begin
-                entry <= formed;
-            end
+        clock_gate u_gate_entry (
+            .clk     (clk),
+            .enable  (!schedule_on || (store_write && store_entry == 5'(e))),
+            .scan_en (scan_en),
+            .gclk    (entry_clk)
+        );
 
-            assign stored[t][b] = entry;
+        always_ff @(posedge entry_clk) begin
+            entry <= formed;
         end
+
+        assign stored[e] = entry;
     end
 
     // Store read
-    // The aligned time is chosen first, because it changes once a period and the beam in
-    // every cycle.
-    logic [45:0] beam_sums [8];
+    // The group of eight entries is chosen first, because the eight beats of a period
+    // read consecutive entries and cross into another group at most twice.
+    logic [45:0] group_sums [8];
 
     always_comb begin
-        for (int b = 0; b < 8; b++) begin
-            beam_sums[b] = stored[read_index][b];
+        for (int low = 0; low < 8; low++) begin
+            if ({read_entry[4:3], 3'(low)} < 5'(ENTRIES)) begin
+                group_sums[low] = stored[{read_entry[4:3], 3'(low)}];
+            end else begin
+                group_sums[low] = 46'd0;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (own_enable) begin
-            own_sum <= beam_sums[read_beam];
+            own_sum <= group_sums[read_entry[2:0]];
         end else begin
             own_sum <= 46'd0;
         end

@@ -195,11 +195,10 @@ module valleybrook #(
     logic [4:0]  beat_set;
     logic        bank_free;
     logic        store_write;
-    logic [1:0]  store_index;
-    logic [2:0]  store_beam;
+    logic [4:0]  store_entry;
     logic        cascade_slot;
     logic [2:0]  cascade_beam;
-    logic [1:0]  read_index;
+    logic [4:0]  read_entry;
 
     frame_timer u_frame_timer (
         .clk              (clk),
@@ -244,11 +243,10 @@ module valleybrook #(
         .beat_set         (beat_set),
         .bank_free        (bank_free),
         .store_write      (store_write),
-        .store_index      (store_index),
-        .store_beam       (store_beam),
+        .store_entry      (store_entry),
         .cascade_slot     (cascade_slot),
         .cascade_beam     (cascade_beam),
-        .read_index       (read_index)
+        .read_entry       (read_entry)
     );
 
     // Sample input, NCO and derotator
@@ -515,10 +513,8 @@ module valleybrook #(
         .products    (products),
         .lane_hold   (lane_hold),
         .store_write (store_write),
-        .store_index (store_index),
-        .store_beam  (store_beam),
-        .read_index  (read_index),
-        .read_beam   (cascade_beam),
+        .store_entry (store_entry),
+        .read_entry  (read_entry),
         .own_enable  (own_enable),
         .own_sum     (own_sum)
     );
