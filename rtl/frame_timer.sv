@@ -1,14 +1,15 @@
 // Period counter, symbol settings and slot schedule of the slice. The first strobe after
 // reset aligns the counter, and every accepted strobe takes a copy of the per-symbol
 // registers. The skews and the weight set of a symbol are taken over by the read side
-// 256 periods after its strobe, when the aligned time reaches it. From the counter we
-// decode the fixed slots of the buffers and the lag delay, and from the same counter
-// shifted back by the cascade lag the slots of the weight banks and the cascade.
+// 256 periods after its strobe, when the aligned time reaches it. Every own sum is formed
+// on fixed slots of the counter, whatever the cascade lag. Only the cascade and the read
+// of the sum store follow the counter shifted back by the lag.
 //
 // Slots of a period. The phase and the period p are those of the cycle in which the
-// access is on the SRAM pins, counted from the aligning strobe. The reads at phase 8 of
-// period p and at phase 0 of period p + 1 serve aligned time p - 256. The lagged phase
-// is (phase - CASCADE_LAG) mod 10.
+// access is on the SRAM pins or the register is written, counted from the aligning
+// strobe. Aligned time tau = p - 256 is read at phase 8 of period p and phase 0 of
+// period p + 1, and formed in period p + 1. The lagged phase is (phase - CASCADE_LAG)
+// mod 10.
 //
 //   alignment buffer k       phase    access
 //                            8        read antenna 2k, word p + skew (none at skew 255)
@@ -16,14 +17,15 @@
 //                            0        read antenna 2k+1, word p - 1 + skew
 //                            others   idle
 //
-//   weight bank j            lagged   access
-//                            2 to 9   read beam 0 to 7, word {set, beam}
-//                            0        register access (or any cycle while unaligned)
-//                            1        idle
+//   weight bank j            phase    access
+//                            1 to 8   read beam 0 to 7, word {set, beam}
+//                            9        register access (or any cycle while unaligned)
+//                            0        idle
 //
-// The lag delay takes antennas 2k at phase 0 and 2k+1 at phase 2, and passes a word to
-// the lanes at lagged phase 4. Beam b then reaches the lanes at lagged phase 4 + b and
-// the cascade output at lagged phase b of the period after next.
+// The lanes take antennas 2k at phase 0 and 2k+1 at phase 2 of period p + 1, and beam
+// b of aligned time tau is written to the sum store at phase 6 + b, counted on into
+// period p + 2. The beat leaves at lagged phase b of lagged period tau + 258, and the
+// store is read for it three cycles earlier.
 
 module frame_timer (
     input  logic        clk,
@@ -66,20 +68,21 @@ module frame_timer (
     output logic [7:0]  buffer_period,
     output logic [63:0] read_skew,
 
-    output logic        slot_write_even,
-    output logic        slot_write_odd,
-    output logic [1:0]  slot_index,
-    output logic [4:0]  slot_set,
-    output logic        slot_hold,
-    output logic        lane_load,
-    output logic [1:0]  beat_index,
+    output logic        lane_load_even,
+    output logic        lane_load_odd,
+    output logic        word_hold,
 
     output logic        bank_beat,
     output logic [2:0]  bank_beam,
+    output logic [4:0]  beat_set,
     output logic        bank_free,
 
+    output logic        store_write,
+    output logic [4:0]  store_entry,
+
     output logic        cascade_slot,
-    output logic [2:0]  cascade_beam
+    output logic [2:0]  cascade_beam,
+    output logic [4:0]  read_entry
 );
 
     localparam logic [8:0] STROBE_DISTANCE = 9'd258;
@@ -248,7 +251,8 @@ module frame_timer (
     end
 
     // Settings in use on the read side, reset so that no read address is unknown
-    logic read_clk;
+    logic       read_clk;
+    logic [4:0] slot_set;
 
     clock_gate u_gate_read (
         .clk     (clk),
@@ -267,13 +271,15 @@ module frame_timer (
         end
     end
 
-    // Buffer and lag delay slots
+    // Fixed slots
     // Each strobe below is registered and describes the cycle after the one in which it
-    // is decoded, whose phase is phase_q + 2. The slot written at phase 0 holds aligned
+    // is decoded, whose phase is phase_q + 2. The word loaded at phase 0 holds aligned
     // time since_align_q - 256, which is held while negative.
     logic [7:0] period_ahead;
+    logic [3:0] phase_ahead;
 
     assign period_ahead = period_q + {7'd0, phase_q >= 4'd8};
+    assign phase_ahead = phase_q >= 4'd8 ? phase_q - 4'd8 : phase_q + 4'd2;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -281,40 +287,80 @@ module frame_timer (
             launch_write <= 1'b0;
             launch_read_odd <= 1'b0;
             capture_odd <= 1'b0;
-            slot_write_even <= 1'b0;
-            slot_write_odd <= 1'b0;
+            lane_load_even <= 1'b0;
+            lane_load_odd <= 1'b0;
+            bank_beat <= 1'b0;
+            bank_free <= 1'b0;
+            store_write <= 1'b0;
             buffer_period <= 8'd0;
-            slot_index <= 2'd0;
-            slot_hold <= 1'b1;
+            word_hold <= 1'b1;
         end else begin
             launch_read_even <= aligned && phase_q == 4'd5;
             launch_write <= aligned && phase_q == 4'd6;
             launch_read_odd <= aligned && phase_q == 4'd7;
-            slot_write_even <= aligned && phase_q == 4'd8;
+            lane_load_even <= aligned && phase_q == 4'd8;
             capture_odd <= aligned && phase_q == 4'd9;
-            slot_write_odd <= aligned && phase_q == 4'd0;
+            lane_load_odd <= aligned && phase_q == 4'd0;
+            bank_beat <= aligned && (phase_q <= 4'd5 || phase_q >= 4'd8);
+            bank_free <= !aligned || phase_q == 4'd6;
+            store_write <= aligned && (phase_q <= 4'd1 || phase_q >= 4'd4);
             buffer_period <= period_ahead;
-            slot_index <= period_ahead[1:0] - 2'd1;
-            slot_hold <= since_align_q < 9'd256;
+            word_hold <= since_align_q < 9'd256;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        bank_beam <= phase_ahead[2:0];
+    end
+
+    // Weight set of the next word, taken at phase 9 because the read side may take over
+    // a new symbol at phase 7 of the period in which the banks still read the old one.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            beat_set <= 5'd0;
+        end else if (aligned_q && phase_q == 4'd8) begin
+            beat_set <= slot_set;
+        end
+    end
+
+    // Store write pointer
+    // The sums enter a ring of 26 entries in the order in which they are formed, one in
+    // each write cycle (phases 6 to 3). 26 is the fewest entries that keep a sum for the
+    // 32 cycles that lag 31 asks for, since 32 cycles hold at most 26 write cycles.
+    logic [4:0] write_next;
+
+    always_comb begin
+        if (!store_write) begin
+            write_next = store_entry;
+        end else if (store_entry == 5'd25) begin
+            write_next = 5'd0;
+        end else begin
+            write_next = store_entry + 5'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            store_entry <= 5'd0;
+        end else begin
+            store_entry <= write_next;
         end
     end
 
     // Lagged schedule
-    // The lagged time runs CASCADE_LAG cycles behind the period counter. We count its
-    // phase and the slot of the lag delay (its period minus one, modulo 4). In every
-    // cycle while the combiner is off, and once after each accepted strobe, we compute
-    // both afresh from the period counter and the register. While the combiner is off
-    // the reads therefore follow the register, and the beats right after the strobe
-    // that enables it, whose reads come before that strobe, already use the new lag.
+    // The lagged time runs CASCADE_LAG cycles behind the period counter. In every cycle
+    // while the combiner is off, and once after each accepted strobe, we take its phase
+    // afresh from the period counter and the register, and the lag with it. Only the
+    // cascade and the store read follow this lag, so a new lag moves no sum in flight.
     logic [3:0] lag_units_q;
     logic [1:0] lag_tens_q;
+    logic [3:0] used_units_q;
+    logic [1:0] used_tens_q;
+    logic       follow;
     logic [4:0] lag_sum;
     logic [3:0] follow_phase;
-    logic [1:0] follow_index;
     logic [3:0] lag_phase_q;
-    logic [1:0] lag_index_q;
     logic [3:0] lag_phase;
-    logic [1:0] lag_index;
     logic [3:0] cascade_phase;
 
     always_ff @(posedge clk) begin
@@ -336,42 +382,42 @@ module frame_timer (
         end
     end
 
-    // The lagged time of the next cycle is 10 x period_q + phase_q + 2 - CASCADE_LAG.
+    assign follow = strobe_accept || !combine_en;
+
+    // The lagged phase of the next cycle is phase_q + 2 - CASCADE_LAG, modulo 10.
     always_comb begin
         lag_sum = {1'b0, phase_q} + 5'd12 - {1'b0, lag_units_q};
         if (lag_sum >= 5'd20) begin
             follow_phase = 4'(lag_sum - 5'd20);
-            follow_index = period_q[1:0] - lag_tens_q;
         end else if (lag_sum >= 5'd10) begin
             follow_phase = 4'(lag_sum - 5'd10);
-            follow_index = period_q[1:0] - lag_tens_q - 2'd1;
         end else begin
             follow_phase = lag_sum[3:0];
-            follow_index = period_q[1:0] - lag_tens_q - 2'd2;
         end
     end
 
-    // Lagged phase and slot of the next cycle
     always_comb begin
-        if (strobe_accept || !combine_en) begin
+        if (follow) begin
             lag_phase = follow_phase;
-            lag_index = follow_index;
         end else if (lag_phase_q == 4'd9) begin
             lag_phase = 4'd0;
-            lag_index = lag_index_q + 2'd1;
         end else begin
             lag_phase = lag_phase_q + 4'd1;
-            lag_index = lag_index_q;
         end
     end
 
+    // Lag in use, for the read pointer
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             lag_phase_q <= 4'd0;
-            lag_index_q <= 2'd0;
+            used_units_q <= 4'd0;
+            used_tens_q <= 2'd0;
         end else begin
             lag_phase_q <= lag_phase;
-            lag_index_q <= lag_index;
+            if (follow) begin
+                used_units_q <= lag_units_q;
+                used_tens_q <= lag_tens_q;
+            end
         end
     end
 
@@ -380,22 +426,57 @@ module frame_timer (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            lane_load <= 1'b0;
-            bank_beat <= 1'b0;
-            bank_free <= 1'b0;
             cascade_slot <= 1'b0;
         end else begin
-            lane_load <= aligned && lag_phase == 4'd3;
-            bank_beat <= aligned && lag_phase >= 4'd1 && lag_phase <= 4'd8;
-            bank_free <= !aligned || lag_phase == 4'd9;
             cascade_slot <= cascade_phase <= 4'd7;
         end
     end
 
     always_ff @(posedge clk) begin
-        beat_index <= lag_index;
-        bank_beam <= 3'(lag_phase - 4'd1);
         cascade_beam <= cascade_phase[2:0];
+    end
+
+    // Store read pointer
+    // The store is read for that beat in the next cycle. Its sum was written lag + 1
+    // cycles before, so its entry is the write pointer of the next cycle less the writes
+    // in those cycles: 8 in every whole period, and of the rest all but phases 4 and 5.
+    // We count back for the register's lag and for the lag in use side by side, and
+    // choose between them last, to keep the enables off this path.
+    logic [3:0] since_five;
+    logic [3:0] since_four;
+    logic [4:0] follow_entry;
+    logic [4:0] used_entry;
+
+    // Cycles back from the next cycle to the last phase 5 and phase 4
+    assign since_five = phase_ahead >= 4'd5 ? phase_ahead - 4'd5 : phase_ahead + 4'd5;
+    assign since_four = phase_ahead >= 4'd4 ? phase_ahead - 4'd4 : phase_ahead + 4'd6;
+
+    function automatic logic [4:0] entry_back(input logic [3:0] units, input logic [1:0] tens,
+                                              input logic [4:0] entry, input logic [3:0] five,
+                                              input logic [3:0] four);
+        logic [2:0] periods;
+        logic [3:0] rest;
+        logic [4:0] writes;
+        logic [5:0] back;
+        if (units == 4'd9) begin
+            periods = {1'b0, tens} + 3'd1;
+            rest = 4'd0;
+        end else begin
+            periods = {1'b0, tens};
+            rest = units + 4'd1;
+        end
+        writes = 5'({periods, 3'd0} + {2'd0, rest}
+                    - {5'd0, five != 4'd0 && five <= rest}
+                    - {5'd0, four != 4'd0 && four <= rest});
+        back = {1'b0, entry} - {1'b0, writes};
+        return back[5] ? 5'(back + 6'd26) : back[4:0];
+    endfunction
+
+    assign follow_entry = entry_back(lag_units_q, lag_tens_q, write_next, since_five, since_four);
+    assign used_entry = entry_back(used_units_q, used_tens_q, write_next, since_five, since_four);
+
+    always_ff @(posedge clk) begin
+        read_entry <= follow ? follow_entry : used_entry;
     end
 
 endmodule
