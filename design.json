@@ -67,7 +67,8 @@
       "+test=skew_lag28",
       "+test=cascade",
       "+test=errors",
-      "+test=cascade_sat"
+      "+test=cascade_sat",
+      "+test=axil_reset_cut"
     ],
     "timescale": "1ns/1fs"
   },

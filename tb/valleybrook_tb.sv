@@ -141,6 +141,7 @@ module valleybrook_tb;
   string  test_name = "workload";
   real    period_ns = 0.8138;
   longint watchdog_cycles = 120000;
+  int     minimum_own_beats = 2000;
   longint cycle = -1;
   longint seed = 1;
   longint main_random = 64'h2545_F491_4F6C_DD1D;
@@ -2235,9 +2236,146 @@ module valleybrook_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // watchdog and verdict
+  // axil_rst_n falling after the edge that saw an access's valids (E0) and before the
+  // next one (E1). The master is reset by the same pin and drops its valids, so there
+  // is no handshake, and the access must change nothing and get no response.
 
-  int minimum_own_beats = 2000;
+  // kinds of access, writes first
+  localparam int CUT_WEIGHT_WRITE = 0;
+  localparam int CUT_STATUS_CLEAR = 1;
+  localparam int CUT_REGISTER_WRITE = 2;
+  localparam int CUT_WEIGHT_READ = 3;
+  localparam int CUT_STATUS_READ = 4;
+  localparam int CUT_REGISTER_READ = 5;
+
+  // pin falls in quarters of a clk period after E0; the first is one clk cycle before the second
+  localparam int CUT_POSITIONS = 4;
+  localparam int CUT_FALL [CUT_POSITIONS] = '{-3, 1, 5, 7};
+
+  function automatic string fall_text(int fall);
+    if (fall < 0)
+      return $sformatf("%0d quarter periods before E0", -fall);
+    return $sformatf("%0d quarter periods after E0", fall);
+  endfunction
+
+  function automatic string cut_name(int kind);
+    case (kind)
+      CUT_WEIGHT_WRITE: return "high-half weight write";
+      CUT_STATUS_CLEAR: return "STATUS clear";
+      CUT_REGISTER_WRITE: return "register write";
+      CUT_WEIGHT_READ: return "weight read";
+      CUT_STATUS_READ: return "STATUS read";
+      default: return "register read";
+    endcase
+  endfunction
+
+  // The access is presented a quarter clk period after the edge before E0, and the pin
+  // stays low for 12 clk cycles. The task returns with the pin released a quarter period
+  // after an axil_clk edge, so the next access is presented in the first cycle after the reset.
+  task automatic cut_access(input int kind, input int fall, input bit [12:0] addr, input bit [31:0] data);
+    longint fall_cycle;
+    bit ready_up;
+    bit answered;
+    quiet_point(120);
+    axil_step();
+    if (kind <= CUT_REGISTER_WRITE) begin
+      s_axil_awaddr = addr;
+      s_axil_wdata = data;
+      s_axil_awvalid = 1;
+      s_axil_wvalid = 1;
+    end else begin
+      s_axil_araddr = addr;
+      s_axil_arvalid = 1;
+    end
+    #(period_ns * (7 + fall) / 4.0);
+    ready_up = kind <= CUT_REGISTER_WRITE ? s_axil_awready && s_axil_wready : s_axil_arready;
+    axil_rst_n = 0;
+    axil_idle();
+    fall_cycle = cycle;
+
+    answered = 0;
+    while (cycle < fall_cycle + 12) begin
+      @(negedge clk);
+      answered = answered || s_axil_bvalid || s_axil_rvalid;
+    end
+    if (answered)
+      fail($sformatf("cycle %0d: a %s to 0x%03h cut by axil_rst_n %s was answered",
+                     cycle, cut_name(kind), addr, fall_text(fall)));
+    axil_step();
+    axil_rst_n = 1;
+    $display("cycle %0d: %s to 0x%03h cut %s (ready %0s at the fall), read presented",
+             cycle, cut_name(kind), addr, fall_text(fall), ready_up ? "up" : "down");
+  endtask
+
+  // sticky bits for a cut clear to leave alone: a strobe off phase 0 and a missing sample
+  task automatic raise_status();
+    quiet_point(200);
+    extra_strobe_cycle = cycle + 13;
+    missing_period = dfe_period + 2;
+    wait_cycles(80);
+    expect_status("before the cut", STROBE_ERROR | ANTENNA_MISSING, 0);
+  endtask
+
+  task automatic run_axil_reset_cut();
+    bit [63:0] word;
+    bit [63:0] fresh;
+    bit [12:0] high;
+    bit [12:0] low;
+    int bank;
+    int set;
+    int beam;
+    channel_setup();
+    set_skews(5, 0, 77, 160, 31, 255, 12, 90);
+    symbol_length = 262;
+    cascade_mode = CASCADE_UPSTREAM;
+    cascade_range = 1 << 24;
+    missing_antenna = 4;
+
+    // The combiner and the loops stay off, so the cuts leave the datapath as it is.
+    minimum_own_beats = 0;
+    bring_up(0, 64, 0, 9, 8'h00, 0, 0);
+    wait_cycles(10 * 20);
+
+    for (int position = 0; position < CUT_POSITIONS; position++) begin
+      // a high-half weight write, with a new low half staged before it
+      bank = position % 2;
+      set = random_range(0, 31);
+      beam = random_range(0, 7);
+      high = weight_address(bank, set, beam, 1);
+      low = weight_address(bank, set, beam, 0);
+      word = random_weights();
+      fresh = ~word;
+      write_weight(bank, set * 8 + beam, word);
+      write_expect(low, fresh[31:0], 2'b00);
+      cut_access(CUT_WEIGHT_WRITE, CUT_FALL[position], high, fresh[63:32]);
+      read_expect(high, word[63:32], 2'b00);
+      read_expect(low, word[31:0], 2'b00);
+
+      // reads of the same word, of STATUS and of a register
+      cut_access(CUT_WEIGHT_READ, CUT_FALL[position], high, 0);
+      read_expect(high, word[63:32], 2'b00);
+      raise_status();
+      cut_access(CUT_STATUS_READ, CUT_FALL[position], STATUS, 0);
+      expect_status("after a cut STATUS read", STROBE_ERROR | ANTENNA_MISSING, 0);
+      cut_access(CUT_REGISTER_READ, CUT_FALL[position], IDENT, 0);
+      read_expect(IDENT, 32'h5642_0108, 2'b00);
+
+      // a W1C clear of every sticky bit
+      cut_access(CUT_STATUS_CLEAR, CUT_FALL[position], STATUS, 32'h00FF_003F);
+      expect_status("after a cut clear", STROBE_ERROR | ANTENNA_MISSING, 0);
+
+      // a register write, which the reset would undo in any case
+      cut_access(CUT_REGISTER_WRITE, CUT_FALL[position], CASCADE, 32'd17);
+      read_expect(CASCADE, 0, 2'b00);
+
+      clear_status(6'h3F);
+      expect_status("after a clear that was taken", 0, 6'h3F);
+    end
+    wait_cycles(10 * 20);
+  endtask
+
+  // ------------------------------------------------------------------
+  // watchdog and verdict
 
   task automatic verdict();
     $display("beats checked %0d: own %0d (nonzero own sum %0d), passed through %0d, zero %0d",
@@ -2310,6 +2448,8 @@ module valleybrook_tb;
         run_cascade_sat();
         finish_cascade_sat();
       end
+      "axil_reset_cut":
+        run_axil_reset_cut();
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
