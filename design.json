@@ -68,7 +68,8 @@
       "+test=cascade",
       "+test=errors",
       "+test=cascade_sat",
-      "+test=axil_reset_cut"
+      "+test=axil_reset_cut",
+      "+test=lag_change"
     ],
     "timescale": "1ns/1fs"
   },

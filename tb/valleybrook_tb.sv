@@ -2375,6 +2375,174 @@ module valleybrook_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // CASCADE_LAG written while the combiner is off, with its BVALID a few cycles before
+  // the strobe that turns the combiner on. Every beat from the cycle after that strobe
+  // leaves on the new lag with the sum of its own aligned time. Slice 0, no upstream.
+
+  int lag_rounds [32] = '{default: 0};
+  int lag_misses [32] = '{default: 0};
+  int register_write_cycles = 0;
+
+  // BVALID as seen in mid-cycle
+  longint bvalid_rise_cycle = -1;
+  bit     bvalid_before = 0;
+
+  always @(negedge clk) begin
+    if (s_axil_bvalid && !bvalid_before)
+      bvalid_rise_cycle = cycle;
+    bvalid_before = s_axil_bvalid;
+  end
+
+  // a register write presented in the given cycle; returns the cycle in which BVALID rose
+  task automatic write_at(input longint present, input bit [12:0] addr, input bit [31:0] data,
+                          output longint rise);
+    while (cycle < present)
+      axil_step();
+    if (cycle != present)
+      fail($sformatf("cycle %0d: the write to 0x%03h was due in cycle %0d", cycle, addr, present));
+    write_expect(addr, data, 2'b00);
+    rise = bvalid_rise_cycle;
+  endtask
+
+  // the beats of the first periods after the enabling strobe, judged by the output check
+  task automatic watch_enable(input longint strobe, input int lag, input string label, input longint rise,
+                              output int wrong);
+    int errors_before;
+    errors_before = errors;
+    wait_until(strobe + 1);
+    if (last_strobe_cycle != strobe || !model.combine_copy || model.lag_copy != lag)
+      fail($sformatf("cycle %0d: the strobe in cycle %0d should enable the combiner on lag %0d (model: %0d, lag %0d)",
+                     cycle, strobe, lag, model.combine_copy, model.lag_copy));
+    wait_cycles(10 * 4);
+    wrong = errors - errors_before;
+    $display("cycle %0d: %s, BVALID %0d cycles before the enabling strobe in cycle %0d: %0d beats wrong",
+             cycle, label, strobe - rise, strobe, wrong);
+  endtask
+
+  // combiner off, the old lag, a strobe that clears the enable's copy, then the enable
+  task automatic disable_on_lag(input int lag);
+    symbol_write(CONTROL, control_word(8'h00, 0));
+    symbol_write(CASCADE, 32'(lag));
+    wait_strobes(1);
+    wait_cycles(10 * 20);
+  endtask
+
+  // The old lag is written 100 periods ahead of the new one, at the same phase, and its
+  // BVALID times the new write, in case the front end answers a lag change later than
+  // other writes.
+  task automatic lag_round(input int old_lag, input int new_lag, input int distance);
+    longint strobe;
+    longint present;
+    longint rise;
+    int wrong;
+    int placed;
+    symbol_write(CONTROL, control_word(8'h00, 0));
+    wait_strobes(1);
+    wait_cycles(10 * 20);
+    symbol_write(CONTROL, control_word(8'h00, 1));
+    strobe = strobe_cycle_of(next_strobe);
+    present = strobe - distance - register_write_cycles - 10 * 100;
+    write_at(present, CASCADE, 32'(old_lag), rise);
+    register_write_cycles = int'(rise - present);
+    write_at(strobe - distance - register_write_cycles, CASCADE, 32'(new_lag), rise);
+    placed = int'(strobe - rise);
+    if (placed < 3)
+      fail($sformatf("cycle %0d: BVALID of the lag write rose %0d cycles before the strobe, planned %0d",
+                     cycle, placed, distance));
+    else if (placed != distance)
+      $display("cycle %0d: BVALID of the lag write rose %0d cycles before the strobe, planned %0d",
+               cycle, placed, distance);
+    watch_enable(strobe, new_lag, $sformatf("CASCADE_LAG %0d -> %0d", old_lag, new_lag), rise, wrong);
+    if (placed >= 0 && placed < 32) begin
+      lag_rounds[placed]++;
+      if (wrong > 0)
+        lag_misses[placed]++;
+    end
+    wait_cycles(10 * 60);
+  endtask
+
+  // The lag goes back to 0 with the other registers. The pin stays low for four axil_clk
+  // cycles and the enable is presented with its release, so its BVALID comes a fixed
+  // time after the pin falls, and that time is measured on each round.
+  task automatic lag_reset_round(input int old_lag, input int distance, inout longint reset_cycles);
+    longint strobe;
+    longint fall_cycle;
+    longint rise;
+    int wrong;
+    disable_on_lag(old_lag);
+    strobe = strobe_cycle_of(next_strobe);
+    wait_until(strobe - distance - reset_cycles - 2);
+    axil_step();
+    axil_rst_n = 0;
+    fall_cycle = cycle;
+    repeat (4)
+      axil_step();
+    axil_rst_n = 1;
+    write_expect(CONTROL, control_word(8'h00, 1), 2'b00);
+    rise = bvalid_rise_cycle;
+    reset_cycles = rise - fall_cycle;
+    watch_enable(strobe, 0, $sformatf("CASCADE_LAG %0d -> 0 by axil_rst_n in cycle %0d", old_lag, fall_cycle),
+                 rise, wrong);
+    wait_cycles(10 * 60);
+  endtask
+
+  task automatic run_lag_change();
+    longint present;
+    longint rise;
+    longint reset_cycles;
+    int old_lag;
+    int new_lag;
+    int distance;
+    string line;
+    channel_setup();
+    set_skews(11, 200, 0, 64, 135, 3, 255, 40);
+    symbol_length = 258;
+    set_sequence = '{14, 27, 0, 0, 0, 0, 0, 0};
+    set_count = 2;
+    cascade_mode = CASCADE_OFF;
+    bring_up(4, 64, 0, 9, 8'h00, 1, (1 << 14) | (1 << 27));
+    wait_until(hold_end(align_cycle) + 10 * 10);
+
+    // first estimate of the cycles from a register write to its BVALID, with the front end idle
+    quiet_point(60);
+    axil_step();
+    present = cycle;
+    write_at(present, CASCADE, 32'd4, rise);
+    register_write_cycles = int'(rise - present);
+    $display("BVALID of a register write rises %0d cycles after it is presented", register_write_cycles);
+
+    // up and down, by one and across the whole range, then random pairs
+    lag_round(28, 20, 7);
+    lag_round(14, 18, 3);
+    lag_round(0, 31, 5);
+    lag_round(31, 0, 3);
+    lag_round(12, 13, 9);
+    lag_round(13, 12, 5);
+    lag_round(20, 28, 11);
+    lag_round(18, 14, 7);
+    for (int round = 0; round < 8; round++) begin
+      old_lag = random_range(0, 31);
+      new_lag = random_range(0, 30);
+      if (new_lag >= old_lag)
+        new_lag++;
+      distance = 3 + 2 * (round % 7);
+      lag_round(old_lag, new_lag, distance);
+    end
+
+    // back to the default lag by axil_rst_n, first far from the strobe to time the reset
+    reset_cycles = 200;
+    lag_reset_round(28, 0, reset_cycles);
+    lag_reset_round(9, 3, reset_cycles);
+    lag_reset_round(31, 5, reset_cycles);
+
+    line = "";
+    for (int d = 0; d < 32; d++)
+      if (lag_rounds[d] > 0)
+        line = {line, $sformatf(" %0d:%0d/%0d", d, lag_misses[d], lag_rounds[d])};
+    $display("rounds with wrong beats by BVALID distance (distance:wrong/rounds):%s", line);
+  endtask
+
+  // ------------------------------------------------------------------
   // watchdog and verdict
 
   task automatic verdict();
@@ -2450,6 +2618,8 @@ module valleybrook_tb;
       end
       "axil_reset_cut":
         run_axil_reset_cut();
+      "lag_change":
+        run_lag_change();
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
