@@ -67,7 +67,9 @@
       "+test=skew_lag28",
       "+test=cascade",
       "+test=errors",
-      "+test=cascade_sat"
+      "+test=cascade_sat",
+      "+test=axil_reset_cut",
+      "+test=lag_change"
     ],
     "timescale": "1ns/1fs"
   },

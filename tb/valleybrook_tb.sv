@@ -141,6 +141,7 @@ module valleybrook_tb;
   string  test_name = "workload";
   real    period_ns = 0.8138;
   longint watchdog_cycles = 120000;
+  int     minimum_own_beats = 2000;
   longint cycle = -1;
   longint seed = 1;
   longint main_random = 64'h2545_F491_4F6C_DD1D;
@@ -2235,9 +2236,314 @@ module valleybrook_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // watchdog and verdict
+  // axil_rst_n falling after the edge that saw an access's valids (E0) and before the
+  // next one (E1). The master is reset by the same pin and drops its valids, so there
+  // is no handshake, and the access must change nothing and get no response.
 
-  int minimum_own_beats = 2000;
+  // kinds of access, writes first
+  localparam int CUT_WEIGHT_WRITE = 0;
+  localparam int CUT_STATUS_CLEAR = 1;
+  localparam int CUT_REGISTER_WRITE = 2;
+  localparam int CUT_WEIGHT_READ = 3;
+  localparam int CUT_STATUS_READ = 4;
+  localparam int CUT_REGISTER_READ = 5;
+
+  // pin falls in quarters of a clk period after E0; the first is one clk cycle before the second
+  localparam int CUT_POSITIONS = 4;
+  localparam int CUT_FALL [CUT_POSITIONS] = '{-3, 1, 5, 7};
+
+  function automatic string fall_text(int fall);
+    if (fall < 0)
+      return $sformatf("%0d quarter periods before E0", -fall);
+    return $sformatf("%0d quarter periods after E0", fall);
+  endfunction
+
+  function automatic string cut_name(int kind);
+    case (kind)
+      CUT_WEIGHT_WRITE: return "high-half weight write";
+      CUT_STATUS_CLEAR: return "STATUS clear";
+      CUT_REGISTER_WRITE: return "register write";
+      CUT_WEIGHT_READ: return "weight read";
+      CUT_STATUS_READ: return "STATUS read";
+      default: return "register read";
+    endcase
+  endfunction
+
+  // The access is presented a quarter clk period after the edge before E0, and the pin
+  // stays low for 12 clk cycles. The task returns with the pin released a quarter period
+  // after an axil_clk edge, so the next access is presented in the first cycle after the reset.
+  task automatic cut_access(input int kind, input int fall, input bit [12:0] addr, input bit [31:0] data);
+    longint fall_cycle;
+    bit ready_up;
+    bit answered;
+    quiet_point(120);
+    axil_step();
+    if (kind <= CUT_REGISTER_WRITE) begin
+      s_axil_awaddr = addr;
+      s_axil_wdata = data;
+      s_axil_awvalid = 1;
+      s_axil_wvalid = 1;
+    end else begin
+      s_axil_araddr = addr;
+      s_axil_arvalid = 1;
+    end
+    #(period_ns * (7 + fall) / 4.0);
+    ready_up = kind <= CUT_REGISTER_WRITE ? s_axil_awready && s_axil_wready : s_axil_arready;
+    axil_rst_n = 0;
+    axil_idle();
+    fall_cycle = cycle;
+
+    answered = 0;
+    while (cycle < fall_cycle + 12) begin
+      @(negedge clk);
+      answered = answered || s_axil_bvalid || s_axil_rvalid;
+    end
+    if (answered)
+      fail($sformatf("cycle %0d: a %s to 0x%03h cut by axil_rst_n %s was answered",
+                     cycle, cut_name(kind), addr, fall_text(fall)));
+    axil_step();
+    axil_rst_n = 1;
+    $display("cycle %0d: %s to 0x%03h cut %s (ready %0s at the fall), read presented",
+             cycle, cut_name(kind), addr, fall_text(fall), ready_up ? "up" : "down");
+  endtask
+
+  // sticky bits for a cut clear to leave alone: a strobe off phase 0 and a missing sample
+  task automatic raise_status();
+    quiet_point(200);
+    extra_strobe_cycle = cycle + 13;
+    missing_period = dfe_period + 2;
+    wait_cycles(80);
+    expect_status("before the cut", STROBE_ERROR | ANTENNA_MISSING, 0);
+  endtask
+
+  task automatic run_axil_reset_cut();
+    bit [63:0] word;
+    bit [63:0] fresh;
+    bit [12:0] high;
+    bit [12:0] low;
+    int bank;
+    int set;
+    int beam;
+    channel_setup();
+    set_skews(5, 0, 77, 160, 31, 255, 12, 90);
+    symbol_length = 262;
+    cascade_mode = CASCADE_UPSTREAM;
+    cascade_range = 1 << 24;
+    missing_antenna = 4;
+
+    // The combiner and the loops stay off, so the cuts leave the datapath as it is.
+    minimum_own_beats = 0;
+    bring_up(0, 64, 0, 9, 8'h00, 0, 0);
+    wait_cycles(10 * 20);
+
+    for (int position = 0; position < CUT_POSITIONS; position++) begin
+      // a high-half weight write, with a new low half staged before it
+      bank = position % 2;
+      set = random_range(0, 31);
+      beam = random_range(0, 7);
+      high = weight_address(bank, set, beam, 1);
+      low = weight_address(bank, set, beam, 0);
+      word = random_weights();
+      fresh = ~word;
+      write_weight(bank, set * 8 + beam, word);
+      write_expect(low, fresh[31:0], 2'b00);
+      cut_access(CUT_WEIGHT_WRITE, CUT_FALL[position], high, fresh[63:32]);
+      read_expect(high, word[63:32], 2'b00);
+      read_expect(low, word[31:0], 2'b00);
+
+      // reads of the same word, of STATUS and of a register
+      cut_access(CUT_WEIGHT_READ, CUT_FALL[position], high, 0);
+      read_expect(high, word[63:32], 2'b00);
+      raise_status();
+      cut_access(CUT_STATUS_READ, CUT_FALL[position], STATUS, 0);
+      expect_status("after a cut STATUS read", STROBE_ERROR | ANTENNA_MISSING, 0);
+      cut_access(CUT_REGISTER_READ, CUT_FALL[position], IDENT, 0);
+      read_expect(IDENT, 32'h5642_0108, 2'b00);
+
+      // a W1C clear of every sticky bit
+      cut_access(CUT_STATUS_CLEAR, CUT_FALL[position], STATUS, 32'h00FF_003F);
+      expect_status("after a cut clear", STROBE_ERROR | ANTENNA_MISSING, 0);
+
+      // a register write, which the reset would undo in any case
+      cut_access(CUT_REGISTER_WRITE, CUT_FALL[position], CASCADE, 32'd17);
+      read_expect(CASCADE, 0, 2'b00);
+
+      clear_status(6'h3F);
+      expect_status("after a clear that was taken", 0, 6'h3F);
+    end
+    wait_cycles(10 * 20);
+  endtask
+
+  // ------------------------------------------------------------------
+  // CASCADE_LAG written while the combiner is off, with its BVALID a few cycles before
+  // the strobe that turns the combiner on. Every beat from the cycle after that strobe
+  // leaves on the new lag with the sum of its own aligned time. Slice 0, no upstream.
+
+  int lag_rounds [32] = '{default: 0};
+  int lag_misses [32] = '{default: 0};
+  int register_write_cycles = 0;
+
+  // BVALID as seen in mid-cycle
+  longint bvalid_rise_cycle = -1;
+  bit     bvalid_before = 0;
+
+  always @(negedge clk) begin
+    if (s_axil_bvalid && !bvalid_before)
+      bvalid_rise_cycle = cycle;
+    bvalid_before = s_axil_bvalid;
+  end
+
+  // a register write presented in the given cycle; returns the cycle in which BVALID rose
+  task automatic write_at(input longint present, input bit [12:0] addr, input bit [31:0] data,
+                          output longint rise);
+    while (cycle < present)
+      axil_step();
+    if (cycle != present)
+      fail($sformatf("cycle %0d: the write to 0x%03h was due in cycle %0d", cycle, addr, present));
+    write_expect(addr, data, 2'b00);
+    rise = bvalid_rise_cycle;
+  endtask
+
+  // the beats of the first periods after the enabling strobe, judged by the output check
+  task automatic watch_enable(input longint strobe, input int lag, input string label, input longint rise,
+                              output int wrong);
+    int errors_before;
+    errors_before = errors;
+    wait_until(strobe + 1);
+    if (last_strobe_cycle != strobe || !model.combine_copy || model.lag_copy != lag)
+      fail($sformatf("cycle %0d: the strobe in cycle %0d should enable the combiner on lag %0d (model: %0d, lag %0d)",
+                     cycle, strobe, lag, model.combine_copy, model.lag_copy));
+    wait_cycles(10 * 4);
+    wrong = errors - errors_before;
+    $display("cycle %0d: %s, BVALID %0d cycles before the enabling strobe in cycle %0d: %0d beats wrong",
+             cycle, label, strobe - rise, strobe, wrong);
+  endtask
+
+  // combiner off, the old lag, a strobe that clears the enable's copy, then the enable
+  task automatic disable_on_lag(input int lag);
+    symbol_write(CONTROL, control_word(8'h00, 0));
+    symbol_write(CASCADE, 32'(lag));
+    wait_strobes(1);
+    wait_cycles(10 * 20);
+  endtask
+
+  // The old lag is written 100 periods ahead of the new one, at the same phase, and its
+  // BVALID times the new write, in case the front end answers a lag change later than
+  // other writes.
+  task automatic lag_round(input int old_lag, input int new_lag, input int distance);
+    longint strobe;
+    longint present;
+    longint rise;
+    int wrong;
+    int placed;
+    symbol_write(CONTROL, control_word(8'h00, 0));
+    wait_strobes(1);
+    wait_cycles(10 * 20);
+    symbol_write(CONTROL, control_word(8'h00, 1));
+    strobe = strobe_cycle_of(next_strobe);
+    present = strobe - distance - register_write_cycles - 10 * 100;
+    write_at(present, CASCADE, 32'(old_lag), rise);
+    register_write_cycles = int'(rise - present);
+    write_at(strobe - distance - register_write_cycles, CASCADE, 32'(new_lag), rise);
+    placed = int'(strobe - rise);
+    if (placed < 3)
+      fail($sformatf("cycle %0d: BVALID of the lag write rose %0d cycles before the strobe, planned %0d",
+                     cycle, placed, distance));
+    else if (placed != distance)
+      $display("cycle %0d: BVALID of the lag write rose %0d cycles before the strobe, planned %0d",
+               cycle, placed, distance);
+    watch_enable(strobe, new_lag, $sformatf("CASCADE_LAG %0d -> %0d", old_lag, new_lag), rise, wrong);
+    if (placed >= 0 && placed < 32) begin
+      lag_rounds[placed]++;
+      if (wrong > 0)
+        lag_misses[placed]++;
+    end
+    wait_cycles(10 * 60);
+  endtask
+
+  // The lag goes back to 0 with the other registers. The pin stays low for four axil_clk
+  // cycles and the enable is presented with its release, so its BVALID comes a fixed
+  // time after the pin falls, and that time is measured on each round.
+  task automatic lag_reset_round(input int old_lag, input int distance, inout longint reset_cycles);
+    longint strobe;
+    longint fall_cycle;
+    longint rise;
+    int wrong;
+    disable_on_lag(old_lag);
+    strobe = strobe_cycle_of(next_strobe);
+    wait_until(strobe - distance - reset_cycles - 2);
+    axil_step();
+    axil_rst_n = 0;
+    fall_cycle = cycle;
+    repeat (4)
+      axil_step();
+    axil_rst_n = 1;
+    write_expect(CONTROL, control_word(8'h00, 1), 2'b00);
+    rise = bvalid_rise_cycle;
+    reset_cycles = rise - fall_cycle;
+    watch_enable(strobe, 0, $sformatf("CASCADE_LAG %0d -> 0 by axil_rst_n in cycle %0d", old_lag, fall_cycle),
+                 rise, wrong);
+    wait_cycles(10 * 60);
+  endtask
+
+  task automatic run_lag_change();
+    longint present;
+    longint rise;
+    longint reset_cycles;
+    int old_lag;
+    int new_lag;
+    int distance;
+    string line;
+    channel_setup();
+    set_skews(11, 200, 0, 64, 135, 3, 255, 40);
+    symbol_length = 258;
+    set_sequence = '{14, 27, 0, 0, 0, 0, 0, 0};
+    set_count = 2;
+    cascade_mode = CASCADE_OFF;
+    bring_up(4, 64, 0, 9, 8'h00, 1, (1 << 14) | (1 << 27));
+    wait_until(hold_end(align_cycle) + 10 * 10);
+
+    // first estimate of the cycles from a register write to its BVALID, with the front end idle
+    quiet_point(60);
+    axil_step();
+    present = cycle;
+    write_at(present, CASCADE, 32'd4, rise);
+    register_write_cycles = int'(rise - present);
+    $display("BVALID of a register write rises %0d cycles after it is presented", register_write_cycles);
+
+    // up and down, by one and across the whole range, then random pairs
+    lag_round(28, 20, 7);
+    lag_round(14, 18, 3);
+    lag_round(0, 31, 5);
+    lag_round(31, 0, 3);
+    lag_round(12, 13, 9);
+    lag_round(13, 12, 5);
+    lag_round(20, 28, 11);
+    lag_round(18, 14, 7);
+    for (int round = 0; round < 8; round++) begin
+      old_lag = random_range(0, 31);
+      new_lag = random_range(0, 30);
+      if (new_lag >= old_lag)
+        new_lag++;
+      distance = 3 + 2 * (round % 7);
+      lag_round(old_lag, new_lag, distance);
+    end
+
+    // back to the default lag by axil_rst_n, first far from the strobe to time the reset
+    reset_cycles = 200;
+    lag_reset_round(28, 0, reset_cycles);
+    lag_reset_round(9, 3, reset_cycles);
+    lag_reset_round(31, 5, reset_cycles);
+
+    line = "";
+    for (int d = 0; d < 32; d++)
+      if (lag_rounds[d] > 0)
+        line = {line, $sformatf(" %0d:%0d/%0d", d, lag_misses[d], lag_rounds[d])};
+    $display("rounds with wrong beats by BVALID distance (distance:wrong/rounds):%s", line);
+  endtask
+
+  // ------------------------------------------------------------------
+  // watchdog and verdict
 
   task automatic verdict();
     $display("beats checked %0d: own %0d (nonzero own sum %0d), passed through %0d, zero %0d",
@@ -2310,6 +2616,10 @@ module valleybrook_tb;
         run_cascade_sat();
         finish_cascade_sat();
       end
+      "axil_reset_cut":
+        run_axil_reset_cut();
+      "lag_change":
+        run_lag_change();
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
