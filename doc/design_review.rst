@@ -21,8 +21,8 @@ the case.
        about ten cycles after the skew-255 sample arrives, so a slice with a cascade
        lag of 28 that reads on its own schedule gets the word of 256 periods later.
      - high
-     - Every slice reads its buffers on slice 0's schedule. The rounded aligned word
-       then waits the cascade lag in the lag delay (four words).
+     - Every slice reads its buffers on slice 0's schedule, and forms its own sums on
+       that schedule too. The sums wait the cascade lag in the sum store (L1).
      - bench runs ``test=skew_lag0`` and ``test=skew_lag28``
    * - R2
      - A skew rewritten between symbols changes the read offset at the strobe, so the
@@ -96,7 +96,8 @@ the case.
        is read, while older words still wait in the lag delay. Those are multiplied by
        the new set.
      - medium
-     - The weight set and the skews follow each aligned word through the lag delay.
+     - The skews change at the aligned symbol boundary, and the banks take the weight set
+       of each aligned word just before its eight reads (L3).
      - bench runs ``test=skew_lag0`` and ``test=skew_lag28``
    * - S4
      - ``rst_n`` is released long before the next strobe. The 256-period hold ends
@@ -105,6 +106,69 @@ the case.
      - The hold is counted from the first strobe after the reset, and covers every
        aligned time before that strobe's period.
      - bench run ``test=reset_core``
+
+Own sums on a fixed schedule
+----------------------------
+
+After the freeze the combiner was changed so that a ``CASCADE_LAG`` written shortly
+before the strobe that enables the combiner gives right beats. The change was worked
+through case by case against the interface specification, the RTL and the floorplan
+bound. Five faults were shown with a failing case, the one that led to the change and
+four of the new structure, and each was fixed before it landed. No requirement was
+eased, but the bound for a weight write in traffic now grows with the lag (L4). The
+change has not been read by reviewers who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - ``CASCADE_LAG`` goes from 28 to 20 with BVALID 3 cycles before the strobe that
+       enables the combiner. The lanes and the banks worked on the lagged schedule, 16
+       to 23 cycles before a beat left, so beams 5 to 7 of the first period leave with
+       the sums of aligned time tau - 1.
+     - high
+     - Every own sum is formed on the schedule of lag 0 and kept in a ring of 26 sums.
+       The lag moves only the read of the ring, whose pointer comes from the same
+       lagged count as the cascade's beam.
+     - bench run ``test=lag_change``
+   * - L2
+     - ``rst_n`` pulses in traffic at lag 4. The first beams of aligned time -258 leave
+       before the tree has formed their sums, and their entries still hold sums from
+       before the reset, which enter the chain while the slice must add zero.
+     - high
+     - Every entry is written with zero while the slice is unaligned.
+     - bench run ``test=reset_core``
+   * - L3
+     - The read side takes the weight set of a new symbol at phase 7 of period
+       P + 256, while the banks on the fixed schedule still read beam 7 of aligned
+       time P - 1 at phase 8. That beam is weighted with the new set.
+     - medium
+     - The set of the next word is registered at phase 9 and held for its eight reads.
+     - bench runs ``test=skew_lag0`` and ``test=workload``
+   * - L4
+     - A weight word of the set in use is rewritten at lag 28. The banks read it 37
+       cycles before the beat leaves, so a beat that leaves 16 cycles after BVALID
+       can still carry the old word.
+     - medium
+     - The interface bound is 16 + ``CASCADE_LAG`` cycles after BVALID. The model
+       takes the new word for every beat that would leave 16 or more cycles after
+       BVALID at lag 0.
+     - bench run ``test=axil`` at lag 0. No run rewrites a word in use at a longer lag.
+   * - L5
+     - A store of four aligned times by eight beams (32 entries) adds 370 um2 to the
+       synthesized area, and the netlist fills 47.2% of the frozen core, past the
+       floorplan stage's bound of 46% within one point.
+     - high
+     - A ring of 26 entries, the fewest that keep a sum for lag 31, read through a
+       pointer that counts back the sums written since. The netlist fills 46.6% of the
+       core (run 24).
+     - the floorplan stage on the synthesized netlist, and ``make check-floorplan``
 
 Release 1.3.1
 -------------

@@ -328,9 +328,9 @@ Where requests meet
    * - a weight write to a word of the set in use, and the combiner's reads
      - The write uses one of the two free slots of the period and never delays a beam.
        Every beat uses the whole old word or the whole new word. Beats that leave before
-       the write's AW/W handshake use the old word. Beats that leave 16 or more
-       ``clk`` cycles after BVALID rises use the new word. For the beats in between the
-       order is free.
+       the write's AW/W handshake use the old word. Beats that leave 16 +
+       ``CASCADE_LAG`` or more ``clk`` cycles after BVALID rises use the new word, with
+       the lag on which they leave. For the beats in between the order is free.
    * - a weight read and the combiner's reads
      - The read uses a free slot and changes nothing.
    * - a register write and the copy taken at ``sym_strobe``
@@ -360,9 +360,12 @@ Where requests meet
        in the cycle after that strobe.
    * - a ``CASCADE_LAG`` write
      - While the effective ``COMBINE_EN`` is 0 the schedule follows the register within
-       two ``clk`` cycles of BVALID. While it is 1 the schedule moves to the new lag at
-       the next accepted strobe. The beats of that period may leave a beam out, send
-       one twice or carry a sum formed on either lag. Later periods follow the new lag.
+       two ``clk`` cycles of BVALID, and every own beat from the enabling strobe on
+       carries the own sum of its aligned time and beam on that schedule. While it is 1
+       the schedule moves to the new lag at the next accepted strobe. The beats of that
+       period may leave a beam out or send one twice, and each still carries the own sum
+       of the aligned time and beam with which it leaves. Later periods follow the new
+       lag.
    * - ``rst_n`` alone, in traffic
      - The ``clk`` domain restarts: see the specification under Clocks and resets. The
        registers and the weights are kept. The own sum is zero until 258 periods after

@@ -407,11 +407,8 @@ buffers on this schedule, whatever its cascade lag, so the full 255 samples of s
 at every position in a chain.
 
 Each read sample is rounded to 12 bits, ``s = sat_12(rne(y, 4))`` for I and Q. The
-192-bit aligned word then waits ``CASCADE_LAG`` cycles in the lag delay before it
-enters the lanes. The lag delay holds four words, enough for lags of 0 to 31 cycles.
-
-Per period each buffer does one write and two reads. Their slots are fixed by the
-RTL and listed in its source. A slot is never shared.
+192-bit aligned word goes straight to the lanes. Per period each buffer does one write
+and two reads, in the slots given under `Schedule of a period`_. A slot is never shared.
 
 Weights
 -------
@@ -421,9 +418,12 @@ antennas 4j to 4j+3. The word at address {set, beam} (set in bits 7:3) holds ant
 4j+m in bits 16m+15 to 16m, Q weight in the upper byte and I weight in the lower.
 
 Each bank does eight reads per period, one for each beam at address {set, beam}, with
-set the weight set of the aligned time being formed. The two other slots of the period
-serve AXI4-Lite accesses. An AXI4-Lite access waits at most one period for its slot
-and never delays a beam.
+set the weight set of the aligned time being formed. One of the two other slots of the
+period serves an AXI4-Lite access and the last is idle. An AXI4-Lite access waits at
+most one period for its slot and never delays a beam. The reads are made on the
+schedule of lag 0 in every slice, 9 + ``CASCADE_LAG`` cycles before the beat leaves, so
+a weight write reaches the beats of a slice with a long lag later. The bound that
+software can rely on is in the interface specification (Where requests meet).
 
 The weight contents are unknown after power-up and are kept through both resets.
 Software writes every word that the chosen sets use before it enables the combiner.
@@ -438,6 +438,102 @@ Lane a multiplies its aligned sample s by the weight w of beam b:
 
 Both are exact in 20 bits (at most 523,520 in magnitude). The reduction tree adds the
 eight lane products into the own sum, exact in 23 bits.
+
+Schedule of a period
+--------------------
+
+Every own sum is formed on fixed slots of the period counter, the same in every slice
+and at every cascade lag. Aligned time tau is read from the buffers at the end of
+period tau + 256 and the start of period tau + 257, and formed in period tau + 257. The
+table gives the slots of period tau + 257, by the phase of the cycle in which an access
+is on the SRAM pins or a register is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Alignment buffer k
+     - Weight bank j
+     - Lanes
+     - Sum store
+   * - 0
+     - read antenna 2k+1 of tau
+     - idle
+     - take antennas 2k of tau
+     - write beam 4 of tau - 1
+   * - 1
+     - idle
+     - read beam 0
+     -
+     - write beam 5 of tau - 1
+   * - 2
+     - idle
+     - read beam 1
+     - take antennas 2k+1 of tau
+     - write beam 6 of tau - 1
+   * - 3
+     - idle
+     - read beam 2
+     -
+     - write beam 7 of tau - 1
+   * - 4
+     - idle
+     - read beam 3
+     -
+     -
+   * - 5
+     - idle
+     - read beam 4
+     -
+     -
+   * - 6
+     - idle
+     - read beam 5
+     -
+     - write beam 0 of tau
+   * - 7
+     - idle
+     - read beam 6
+     -
+     - write beam 1 of tau
+   * - 8
+     - read antenna 2k of tau + 1
+     - read beam 7
+     -
+     - write beam 2 of tau
+   * - 9
+     - write the word of period tau + 256
+     - AXI4-Lite access (any cycle while unaligned)
+     -
+     - write beam 3 of tau
+
+Beam b of tau is weighted in the lanes at phase 3 + b, and its sum is formed and written
+to the store three cycles later, at phase 6 + b. The lanes keep a word for its eight
+beams, and the antennas 2k of the
+next word replace it at phase 0, in the cycle in which beam 7 still reads the old word.
+
+The sum store is a ring of 26 entries of 46 bits. The tree writes each sum into the
+next entry, one in every cycle from phase 6 to phase 3. Beam b of tau is in the store
+from cycle ``10 x (tau + 258) + b - 3`` on. Any 31 cycles hold at most 25 write cycles,
+so its entry is written again no sooner than 32 cycles after it, at the end of the
+cycle in which lag 31 reads it. The cascade reads the sum of the beat that it schedules
+three cycles before the beat leaves, in cycle ``10 x (tau + 258) + CASCADE_LAG + b - 3``,
+which at lag 0 is the cycle right after the write. The entry is the write pointer less
+the number of sums written in the ``CASCADE_LAG`` + 1 cycles before the read, which
+depends only on the lag and the phase. The lag moves only this read. A new lag,
+written at any time, changes which
+entry the next beat reads, and never a sum already formed.
+
+For example, beam 0 of tau = 100 is formed and written to the store in cycle 3,576
+(phase 6 of period 357). At lag 28 it is read in cycle 3,605, three cycles before it
+leaves in cycle 3,608. If the lag is written to 20 a few cycles before the strobe that
+enables the combiner, the beam leaves in cycle 3,600 and is read in cycle 3,597. In the
+21 cycles from 3,576 to 3,596 the tree writes 17 sums, this one first, so the read goes
+17 entries back from the write pointer and finds the same sum.
+
+While the slice is unaligned every entry is written with zero. The first beats after
+alignment read entries of aligned times that were never formed, and find the held sum
+there.
 
 Cascade and output schedule
 ---------------------------
@@ -496,8 +592,12 @@ from the cycle after the aligning strobe on.
 The cascade output registers are reset, so a slice in reset presents zeros.
 
 ``CASCADE_LAG`` is taken at each accepted strobe. It is meant to be set once, while the
-combiner is disabled. A change while the combiner runs moves the schedule at the next
-strobe, and the beats of the period around that strobe are then not specified.
+combiner is disabled. While the effective ``COMBINE_EN`` is 0 the schedule follows the
+register, so the beats after the enabling strobe leave on the lag of the copy taken at
+that strobe, each with the own sum of its aligned time and beam. A change while the
+combiner runs moves the schedule at the next strobe. The beats of the period around that
+strobe may then leave a beam out or send one twice, but each carries the own sum of the
+aligned time and beam with which it leaves.
 
 Control and status
 ------------------
@@ -541,7 +641,7 @@ The NCO bank and the loop filter end up in the north-east, about 180 um from the
 derotator. Only the phase bus and the antenna index tie the NCO to the front end, and
 the placer stretches the thinnest link of the loop. This costs no cycles, because the
 loop latency is set by its registers, and the paths between the loop units keep more
-than 90 ps of setup slack at global route. The lanes, the lag delay and the reduction tree fill the
+than 90 ps of setup slack at global route. The lanes and the reduction tree fill the
 centre and the east half, the cascade adder sits near the east edge, and the AXI4-Lite
 front end and the registers sit on the north edge.
 
@@ -692,8 +792,11 @@ at six), so ``ANTENNAS`` stays 8. Four antennas would be further still.
 The RTL is frozen as of commit 5979dfb. A later RTL change needs a reason from a report,
 a review or a failing test. The freeze came after one more change, which split the two worst paths of the loop
 front end (the NCO's pending step and the sine table lookup) at the cost of 183 flops.
-The RTL has changed after the freeze for one reason only, the sign-off check of the netlist
-against the RTL, which could not pair registers that synthesis renames or turns into constants.
+The RTL has changed after the freeze for two reasons. The sign-off check of the netlist
+against the RTL could not pair registers that synthesis renames or turns into constants.
+A ``CASCADE_LAG`` written shortly before the strobe that enables the combiner gave own beats
+the sums of another aligned time, so the own sums moved to the fixed schedule given under
+`Schedule of a period`_.
 The synthesis of the frozen RTL gives 57,215 cells, 7,862 flops and 11,750 um2
 (7,537 of cells and 4,213 of SRAM). The outline follows from that area. As read into
 OpenROAD the design has 11,830 um2 of cells and SRAMs (7,617 and 4,213). At 46% this
@@ -720,3 +823,9 @@ The frozen outline is written into the floorplan settings and is no longer deriv
 each run. The floorplan stage checks the synthesized netlist against it and stops with
 an error when the cells and SRAMs fill the core more than one point away from 46%. The
 outline must then be derived again as above.
+
+With the own sums on the fixed schedule the synthesis gives 57,881 cells, 8,290 flops and
+11,877 um2 (7,663 of cells and 4,213 of SRAM), against 56,458 cells and 11,665 um2 for
+the RTL just before (run 24). The lag delay (four words of 192 bits and 24 bits of tags)
+gave way to the sum store (26 entries of 46 bits). As read into OpenROAD the cells and
+SRAMs fill 46.62% of the frozen core, within the bound of the floorplan stage.
