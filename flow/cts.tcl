@@ -129,6 +129,23 @@ proc split_leaf {net} {
     puts "clock leaf [$net getName]: [llength [lindex $groups 1]] of [llength $sinks] sinks to [$clone getName]"
 }
 
+# The net that feeds a leaf's buffer, where that net has a buffer of its own
+proc upper_clock_net {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} { return $net }
+        set upper [[$driver findITerm A] getNet]
+        if {$upper eq "NULL"} { return $net }
+        foreach upper_iterm [$upper getITerms] {
+            if {[$upper_iterm isOutputSignal] && [string match BUF* [[[$upper_iterm getInst] getMaster] getName]]} {
+                return $upper
+            }
+        }
+    }
+    return $net
+}
+
 proc leaf_span {net} {
     set xs {}
     set ys {}
@@ -148,6 +165,11 @@ for {set pass 1} {1} {incr pass} {
     set slow_leaves {}
     foreach pin [slow_clock_pins $clock_slew_aim register] {
         set net [[sta::sta_to_db_pin $pin] getNet]
+        # A leaf of four sinks or fewer is slow from the net above it, whose load each
+        # split of the leaf only adds to, so that net is split instead. In run 24 the
+        # lane word's gated tree left a leaf of one sink at 52 ps, fed over 30 um from
+        # a buffer at the weight bank's edge.
+        if {[llength [$net getITerms]] <= 5} { set net [upper_clock_net $net] }
         # A leaf down to one sink cannot be split. It stays, and the tree report
         # still stops the stage if it is over the limit.
         if {[llength [$net getITerms]] > 2} { dict set slow_leaves $net 1 }
