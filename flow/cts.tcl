@@ -166,9 +166,9 @@ for {set pass 1} {1} {incr pass} {
     foreach pin [slow_clock_pins $clock_slew_aim register] {
         set net [[sta::sta_to_db_pin $pin] getNet]
         # A leaf of four sinks or fewer is slow from the net above it, whose load each
-        # split of the leaf only adds to, so that net is split instead. In run 24 the
-        # lane word's gated tree left a leaf of one sink at 52 ps, fed over 30 um from
-        # a buffer at the weight bank's edge.
+        # split of the leaf only adds to, so that net is split instead, one level a
+        # pass. In run 24 the lane word's gated tree left a leaf of one sink at 52 ps,
+        # fed over 30 um from a buffer at the weight bank's edge.
         if {[llength [$net getITerms]] <= 5} { set net [upper_clock_net $net] }
         # A leaf down to one sink cannot be split. It stays, and the tree report
         # still stops the stage if it is over the limit.
@@ -188,7 +188,7 @@ for {set pass 1} {1} {incr pass} {
     }
     puts "leaf split pass $pass: [dict size $slow_leaves] leaves over $clock_slew_aim ps or $clock_leaf_span um"
     if {![dict size $slow_leaves]} break
-    if {$pass > 3} { error "clock leaves still over $clock_slew_aim ps after three splits" }
+    if {$pass > 6} { error "clock leaves still over $clock_slew_aim ps after six splits" }
     foreach net [dict keys $slow_leaves] { split_leaf $net }
     estimate_parasitics -placement
 }
