@@ -115,8 +115,13 @@ before the strobe that enables the combiner gives right beats. The change was wo
 through case by case against the interface specification, the RTL and the floorplan
 bound. Five faults were shown with a failing case, the one that led to the change and
 four of the new structure, and each was fixed before it landed. No requirement was
-eased, but the bound for a weight write in traffic now grows with the lag (L4). The
-change has not been read by reviewers who had no part in it.
+eased, but the bound for a weight write in traffic now grows with the lag (L4). A
+review with no part in the change then worked every lag from 0 to 31 from the aligning
+strobe, lag changes at every phase around the enabling strobe and at a strobe while
+running, ``rst_n`` in traffic, the weight set at a symbol boundary and the weight write
+bound, by hand and in simulation of the timer, the tree and the cascade adder, and
+found no fault in the function. No bench run rewrites a weight word in use at a lag
+above 0.
 
 .. list-table::
    :header-rows: 1
