@@ -3,8 +3,7 @@ Valleybrook-BF interface
 
 This is what the slice shows at its ports and registers. It is complete enough to
 verify from. The behaviour behind it (formats, the loops, the schedule) is in the
-specification, under the headings named here. It describes release 1.3.1, whose RTL is
-the release 1.3 RTL in ``rtl/`` with the patch in ``eco/cascade_sat/`` applied.
+specification, under the headings named here. It describes release 1.4.
 
 Ports
 -----

@@ -11,8 +11,7 @@ The block is one flat level, ``valleybrook``, closed on ASAP7 at 1.2288 GHz
 (813.8 ps). The RTL is SystemVerilog. This document is the plan made exact. Where it
 gives a number or a rule, the RTL, the reference model and the testbench follow it.
 Ports and registers are listed in the interface specification. It describes release
-1.3.1, whose RTL and model are those of release 1.3 in ``rtl/`` and ``model/`` with the
-patch in ``eco/cascade_sat/`` applied.
+1.4, whose RTL and model are those in ``rtl/`` and ``model/``.
 
 Sizing
 ------

@@ -203,8 +203,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It makes the 1.3.1 RTL copies, runs the sign-off command on the lock, the design
-description, the nine bench runs, coverage and mutants, synthesizes and places the block, holds the
+It runs the sign-off command on the lock, the design description, the eleven bench
+runs, coverage and mutants, synthesizes and places the block, holds the
 placed database to its constraints with `signoff run --early`, runs the floorplan
 and scan check (and its planted faults), the four-state reset simulation (and its
 planted fault), and the project's own checks on their bad inputs. Through `.ci/run` on a clean clone,
@@ -225,15 +225,11 @@ Other targets:
 | `make check-views` | the views held to each other: outline, pins and layers of LEF and GDS, supply straps, pins clear of obstructions, reserved M7 tracks, Liberty and netlist pins |
 | `make top-check` | eight slices in a row from the views: reserved M7 tracks over the row, cascade setup and hold between neighbours at SS and FF, and the row timed flat from eight netlists with their SPEF, aligned and with 50 ps of neighbour skew, the crossings inside each slice with 15 ps of pin skew between `clk` and `axil_clk` |
 | `make check-views-bad`, `make top-check-bad` | the same checks on planted faults, each of which must fail |
-| `make signoff` | everything from a clean checkout: the 1.3 base to GDS, its fingerprint check, the 1.3.1 synthesis, the metal-only change, the views and own checks on the patched database, then the full sign-off run (`SIGNOFF_FLAGS=--record` writes its figures to `runs/signoff.csv`) |
+| `make signoff` | everything from a clean checkout: the flow to GDS, the views and the own checks, then the full sign-off run (`SIGNOFF_FLAGS=--record` writes its figures to `runs/signoff.csv`) |
 | `make picture` | the layout picture above, from the final database |
 | `make hold-census` | the hold buffers and delay cells of the final database by load, by the check that asks for them and by the endpoint behind an inverter, the skew between scan neighbours, their power, and the clock tree with its insertion delay, skew, slew, cells and power (after a full sign-off run) |
 | `make hold-census-bad` | the census on planted bad inputs, each of which must fail |
-| `make metal-eco` | a metal-only change (`ECO_NAME`, default `cascade_sat` from `eco/cascade_sat/`, or `trial`) on a copy of the base's final database (`ECO_BASE`, default `build/flow`), routed with every other net held, corner-checked and patched, into `build/eco_NAME/` |
-| `make eco-signoff` | that change's sign-off (the release configuration, or `signoff/valleybrook_eco.toml` for the trial) |
-| `make eco-check-bad`, `eco-spacing-bad`, `eco-corner-bad`, `eco-drc-bad` | the metal-only checks on a moved filler and a shifted held wire, a wire 28 nm from a clock wire, a corner within 20 nm and a wire 9 nm from a clock wire, each of which must fail |
-| `make cascade-sat-sources`, `make cascade-sat-synth` | the 1.3.1 RTL and model copies under `build/cascade_sat/`, and their synthesis |
-| `make check-base`, `make check-base-bad` | the rebuilt base against the 1.3 fingerprint, and the same check on a moved filler |
+| `make cascade-sat-bench-bad` | the `cascade_sat` run on a copy of the RTL and model that share a fault, which the run must catch |
 
 `build/` may be a link to a folder elsewhere. Nothing under it is committed. From an empty
 `build/`, `make signoff` ran the flow, the views, the own checks and the sign-off run
@@ -262,6 +258,6 @@ Python 3.
 | `scripts/` | the project's own checks and small tools |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
-| `eco/` | the metal-only ECO stage and the trial change |
+| `eco/` | the metal-only ECO stage, the trial change and the cascade saturation change on the 1.3 base; the Makefile includes them at commit cb23255 only |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | test benches of the own checks, and their cases |
