@@ -84,7 +84,7 @@ and in the flat row ``axil_clk`` 60 ps late at slice 3 and 60 ps early at slice 
 each of which must fail on its own fault.
 ``make own-checks`` runs all four.
 
-On the views of run 20 (release 1.3) both checks pass. The reserved track check over the row reads
+On the views of run 24 (release 1.4) both checks pass. The reserved track check over the row reads
 7,920 M7 obstructions (990 a slice) and finds none within 48 nm of any of the 8,370
 reserved tracks of the row.
 
@@ -99,7 +99,7 @@ from that first track, then falls on a reserved track of each slice, and the blo
 draws nothing within 48 nm of it. A slice moved by a single placement site (0.054 um)
 puts 990 obstruction stripes on the top's reserved tracks.
 
-The slices cannot abut. In the LEF of runs 16 and 17, ``cas_out_*`` lie between y = 65.4 and
+The slices cannot abut. In the LEF of runs 16, 17 and 24, ``cas_out_*`` lie between y = 65.4 and
 70.7 um on the east edge and ``cas_in_*`` between 63.3 and 71.6 um on the west edge,
 so the cascade pins do not line up across a boundary. The sample stream pins
 (``s_axis_*``) are on the west edge as well, between y = 63.7 and 72.1 um among the
@@ -119,8 +119,8 @@ other, either way. Within one slice, ``axil_clk`` may reach its pin up to 15 ps 
 or after ``clk`` (Clocks, below).
 
 ``make top-check`` first times the hops from the Liberty views, with the clock at
-every slice's ``clk`` pin at the same time. The figures are the same on all seven
-hops:
+every slice's ``clk`` pin at the same time. The figures of run 24 are the same on all
+seven hops:
 
 .. list-table::
    :header-rows: 1
@@ -129,11 +129,11 @@ hops:
      - Setup slack
      - Hold slack
    * - SS
-     - +463.7 ps
-     - +181.5 ps
+     - +428.3 ps
+     - +181.2 ps
    * - FF
-     - +625.4 ps
-     - +93.4 ps
+     - +602.0 ps
+     - +88.2 ps
 
 It then times the whole row flat in sta (``scripts/top_flat.tcl``), one session a
 corner, from eight copies of the final netlist, each with the block's SPEF of that
@@ -147,9 +147,7 @@ source latency can move one slice against its neighbours while the hops are stil
 timed as synchronous paths. The row is timed once with the clocks aligned and once
 with every odd slice 50 ps late. In the skewed case the hop into a late slice loses 50
 ps of hold and the hop out of it 50 ps of setup, so both signs of the budget are
-timed. The worst slacks, from the views of run 20 (release 1.3), are below. They were
-taken before the pin skew entered the constraints, so the crossings inside a slice had
-only the general uncertainty.
+timed. The worst slacks, from the views of run 24 (release 1.4), are below.
 
 .. list-table::
    :header-rows: 1
@@ -162,41 +160,41 @@ only the general uncertainty.
      - Hold across a hop
    * - SS
      - aligned
-     - +20.3 ps
-     - +4.2 ps
-     - +422.8 ps
-     - +125.9 ps
+     - +20.5 ps
+     - +15.7 ps
+     - +390.4 ps
+     - +129.5 ps
    * - SS
      - 50 ps skew
-     - +20.3 ps
-     - +4.2 ps
-     - +372.8 ps
-     - +75.9 ps
+     - +20.5 ps
+     - +15.7 ps
+     - +340.4 ps
+     - +79.5 ps
    * - FF
      - aligned
-     - +332.7 ps
+     - +328.0 ps
      - +3.0 ps
-     - +599.7 ps
-     - +56.0 ps
+     - +580.6 ps
+     - +57.8 ps
    * - FF
      - 50 ps skew
-     - +332.7 ps
+     - +328.0 ps
      - +3.0 ps
-     - +549.7 ps
-     - +6.0 ps
+     - +530.6 ps
+     - +7.8 ps
 
-Plan with the flat figures. At FF the flat hop holds 29.7 ps less than the views give
-(30.1 ps with the views of run 17). In the flat path of run 16 the launching slice's
+Plan with the flat figures. At FF the flat hop holds 30.4 ps less than the views give
+(29.7 ps with the views of run 20). In the flat path of run 16 the launching slice's
 tree reached the ``cas_out`` register at 157.3 ps, derated early, and the capturing
 slice's tree reached the ``cas_in`` register at 189.6 ps, derated late, and two
 slices' trees share no path that would take the difference back. With the full 50 ps
-of skew a hop keeps 6.0 ps of hold at FF (13.3 ps in release 1.2). A neighbour clocked 200 ps late fails its
-hop by 136.7 ps at FF, as ``make top-check-bad`` shows.
+of skew a hop keeps 7.8 ps of hold at FF (6.0 ps in release 1.3). A neighbour clocked 200 ps late fails its
+hop by 142.2 ps at FF, as ``make top-check-bad`` shows.
 
 A slice alone, timed with the same constraints, gives the same hold as inside the row,
-which is also the hold of the block's sign-off of run 20 (+4.2 ps at SS and +3.0 ps
+which is also the hold of the block's sign-off of run 24 (+15.7 ps at SS and +3.0 ps
 at FF). Flat minus alone is therefore 0.0 ps at SS and FF, as it was on the views of
-runs 16 and 17, and none of the 129,640 endpoints compared loses hold in the row. The block's
+runs 16, 17 and 20, and none of the 136,656 endpoints compared loses hold in the row. The block's
 flow aims at 2 ps of hold at FF for that reason, where it kept 5 ps for the top before. Each slice's clock enters as in the block's own
 timing, and the only nets that change are those of the cascade, whose endpoints are
 the hops themselves.
@@ -205,11 +203,11 @@ Only ``clk``, ``axil_clk``, ``scan_en`` and ``test_mode`` are ports of the row. 
 other slice pins stay open, so the row does not time paths from the sample stream,
 strobe, AXI4-Lite, reset and scan inputs, into the cascade input of slice 0, or to
 the outputs other than the cascade between neighbours. The block's sign-off times
-them against its port budgets. At each corner the row has 129,337 endpoints timed, 815
-without an arrival (the registers behind open inputs) and 4,216 without a check
-(3,720 outputs of the tree's dummy loads and 496 output buffers that drive open
-outputs). A row session takes about 2 min 50 s and 5.9 GB with four threads, and a
-slice alone about 20 s and 0.9 GB.
+them against its port budgets. At each corner the row has 137,041 endpoints timed, 815
+without an arrival (the registers behind open inputs) and 4,384 without a check
+(outputs of the tree's dummy loads and output buffers that drive open outputs; run 24
+did not split the count). A row session takes about 3 min 30 s and 6.0 GB with four
+threads, and a slice alone about 25 s and 0.9 GB (run 24).
 
 Clocks
 ------
@@ -223,11 +221,13 @@ SS and at FF. The block's constraints and the flat row of ``make top-check`` tim
 path between the two clocks with that much more uncertainty. We expect ``axil_clk`` to
 come from a divider at the top, whose clock-to-output changes from SS to FF. A top that
 matches it with buffer delay on the ``clk`` branch tracks that change within a few ps,
-and the rest of the 15 ps is the two branches' own skew.
+and the rest of the 15 ps is the two branches' own skew. With the budget in the constraints the
+worst crossing of a slice keeps +31.6 ps of hold at SS and +4.8 ps at FF (``axil_clk``
+to ``clk``, the flat row's slice alone, run 24).
 
 The insertion delay inside the slice, from its clock pin to its registers and SRAMs on
 the rising edge, is given by the Liberty views (``min_clock_tree_path`` and
-``max_clock_tree_path``, run 20):
+``max_clock_tree_path``, run 24):
 
 .. list-table::
    :header-rows: 1
@@ -238,15 +238,15 @@ the rising edge, is given by the Liberty views (``min_clock_tree_path`` and
      - FF min
      - FF max
    * - ``clk``
-     - 214.5 ps
-     - 310.4 ps
-     - 131.5 ps
-     - 189.9 ps
+     - 198.6 ps
+     - 297.3 ps
+     - 125.0 ps
+     - 184.8 ps
    * - ``axil_clk``
-     - 288.7 ps
-     - 323.7 ps
-     - 166.0 ps
-     - 183.4 ps
+     - 272.2 ps
+     - 306.5 ps
+     - 156.9 ps
+     - 173.5 ps
 
 The other arcs of the views already contain this delay, so the top balances its tree
 to the slices' clock pins. Every slice should see ``clk`` at the same time, and the top's
@@ -258,7 +258,7 @@ these values for a macro unless it is given ``-no_insertion_delay``.
 Note that OpenSTA, with ideal clocks at the top, takes the slice's max clock tree path
 off the launching slice and the min path off the capturing one. On the cascade this
 read both setup and hold 58 ps better at SS than the arcs give with the views of run
-08, whose two paths lay 58.3 ps apart; in run 20 they lie 95.9 ps apart, since the
+08, whose two paths lay 58.3 ps apart; in run 24 they lie 98.7 ps apart, since the
 SRAMs are now clocked from higher up the tree. The top check propagates the clocks
 over clock nets without parasitics instead.
 
@@ -336,7 +336,7 @@ fed at every M9 strap along its full length, because ``[power]`` in
    :header-rows: 1
 
    * - Rail
-     - Block drop (run 20)
+     - Block drop (run 24)
      - Left to the top
    * - VDD
      - 6.82 mV (1.08%)
@@ -349,7 +349,7 @@ The top's share includes the drop along the M9 straps themselves. The block figu
 holds every point of every strap at the supply, so a top that feeds each strap at a
 single point will use a good part of its share on the strap alone.
 
-The power of the slice at SS in the workload run is 59.6 mW (run 20). It includes
+The power of the slice at SS in the workload run is 60.8 mW (run 24). It includes
 38.8 mW for the six SRAMs, 20.8 mW from their Liberty view and the 3 mW each that the
 specification's limits add to every SRAM.
 
@@ -367,27 +367,27 @@ has only an inverted output, so a chain with an odd number of flops inverts its 
      - Clock
      - Flops each
      - Output
-   * - 3, 5, 6, 8 to 13
+   * - 5, 8, 9, 10, 12, 13, 14
      - ``clk``
-     - 504 to 520 (even)
+     - 534 to 546 (even)
      - not inverted
-   * - 0, 1, 2, 4, 7, 14
+   * - 0, 1, 2, 3, 4, 6, 7, 11
      - ``clk``
-     - 509, 509, 509, 511, 513, 507
+     - 539, 541, 533, 539, 545, 539, 543, 533
      - inverted
    * - 15
      - ``axil_clk``
      - 284
      - not inverted
 
-The lengths come from the trace of the routed netlist of run 20 (``make scan-sim``),
-and include the 86 spare flops.
+The lengths come from the trace of the routed netlist of run 24 (``make scan-sim``),
+and include the 88 spare flops.
 The 8 flops of the two reset synchronizers are in no chain.
 
 Spare cells
 -----------
 
-The block carries 731 spare cells in 43 clusters for later metal-only changes. Each
+The block carries 748 spare cells in 44 clusters for later metal-only changes. Each
 cluster holds one gate of every kind in the table, one of the four hold delay cells in
 turn, two scan flops and a TIELO cell that ties every spare input low. The kit has no
 two-input mux, so an AO22x1 with a spare inverter on its select takes that place.
@@ -400,25 +400,25 @@ two-input mux, so an AO22x1 with a spare inverter on its select takes that place
      - In all
    * - inverter, buffer
      - INVx2, INVx4, BUFx2, BUFx4
-     - 43 each
+     - 44 each
    * - two-input gates
      - NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, XNOR2x1
-     - 43 each
+     - 44 each
    * - and-or
      - AOI21x1, OAI21x1, AO22x1 (for a mux)
-     - 43 each
+     - 44 each
    * - hold delay
      - HB1xp67, HB2xp67, HB3xp67, HB4xp67
-     - 11, 11, 11, 10
+     - 11 each
    * - scan flop
      - SDFHx1
-     - 86 (64 on ``clk``, 22 on ``axil_clk``)
+     - 88 (66 on ``clk``, 22 on ``axil_clk``)
    * - tie
      - TIELOx1
-     - 43
+     - 44
 
-Every cell is LVT (``_ASAP7_75t_L``). Together they take 96.2 um2, 1.2% of the
-placed cell area.
+Every cell is LVT (``_ASAP7_75t_L``). Together they take 98.5 um2, 1.1% of the
+placed cell area (run 24).
 
 The clusters stand on a grid of 7 columns by 5 rows over the core, 27.2 um by 27.0 um
 apart. A grid point that falls on an SRAM moves to the nearest free row site, or is
@@ -428,7 +428,7 @@ cells of each control unit (``u_axil_slave``, ``u_control_registers``,
 Clusters are then added, some in the channels in front of the SRAM pins, until no row
 site is farther than 20 um from a cluster. The distance is taken in a straight line from
 the centre of the site to the mean centre of the cluster's cells. The farthest site is
-19.36 um from its nearest cluster.
+19.50 um from its nearest cluster (run 24).
 
 A spare is named ``spare_CLUSTER_KIND``, for example ``spare_c32_nand2`` on the grid
 or ``spare_loop_filter_flop1`` at a unit. The spares are legalized right after global

@@ -823,8 +823,7 @@ each run. The floorplan stage checks the synthesized netlist against it and stop
 an error when the cells and SRAMs fill the core more than one point away from 46%. The
 outline must then be derived again as above.
 
-With the own sums on the fixed schedule the synthesis gives 57,881 cells, 8,290 flops and
-11,877 um2 (7,663 of cells and 4,213 of SRAM), against 56,458 cells and 11,665 um2 for
-the RTL just before (run 24). The lag delay (four words of 192 bits and 24 bits of tags)
-gave way to the sum store (26 entries of 46 bits). As read into OpenROAD the cells and
-SRAMs fill 46.62% of the frozen core, within the bound of the floorplan stage.
+The synthesis of run 24 gives 57,881 cells, 8,290 flops and 11,877 um2 (7,749 of cells
+and 4,128 of SRAM at the SRAM's Liberty area), with the sum store of 26 entries of 46
+bits. As read into OpenROAD, with the SRAMs at their LEF area, the cells and SRAMs fill
+46.62% of the frozen core (11,962 um2), within the bound of the floorplan stage.

@@ -202,3 +202,11 @@ only. Area is the standard-cell area without taps and memories.
      - 0
      - 0 corners below the rule (own check), router DRC and sign-off not read
      - 8,685
+   * - :doc:`24_release_1_4`
+     - release 1.4, full layout from ``rtl/`` with both RTL mends and the clock pin skew budget; SIGNOFF PASS with ``--record``
+     - +20.5 (sign-off)
+     - 0
+     - +3.0 (sign-off, FF)
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - 8,790

@@ -14,128 +14,86 @@ The routed block, 190.08 x 136.08 um, with every cell coloured by the unit whose
 registers it feeds and the SRAMs outlined, pins in red. The alignment buffers
 stand at the west corners and the weight banks on the north and south edges. The
 derotator (yellow) and the angle detector (green) lie at the west centre, the
-NCOs and loop filters (orange, teal) in the north-east, and the combiner lanes
-across the centre and the east half. Drawn by `scripts/layout_picture.py`
-(`make picture`) from run 20, with the spare cells in cyan.
+NCOs and loop filters (orange, teal) in the north-east, the reduction tree with its
+ring of sums (dark red) at the centre, and the combiner lanes in the east half. Drawn by `scripts/layout_picture.py`
+(`make picture`) from run 24, with the spare cells in cyan.
 
 ## Status
 
-**Release 1.3.1, in progress and not signed off.** Release 1.3.1 adds eight sticky
-saturation bits to `STATUS[23:16]` (`CASCADE_SAT`, one a beam, W1C like bits 5:0): a
-bit is set when a valid beat of its beam leaves on `cas_out` with its I or Q clamped
-to 26 bits. The logic is built in the metal layers alone, from 73 spare cells of the
-1.3 base. `rtl/` and `model/` stay as release 1.3 built them; the 1.3.1 RTL and model
-are `eco/cascade_sat/function.patch` applied to copies under `build/cascade_sat/`, and
-the release configuration's design description, `eco/cascade_sat/design.json`, names
-those copies. The specification, the interface specification and the integration
-notes describe 1.3.1.
+**Release 1.4, signed off.** Release 1.4 is laid out anew by the full flow from `rtl/`
+and carries three changes on release 1.3:
 
-What stands for 1.3.1:
+* `STATUS[23:16]` (`CASCADE_SAT`): eight sticky W1C bits, one a beam, set when a valid
+  beat of the beam leaves on `cas_out` with its I or Q clamped to 26 bits. `IDENT`
+  still reads revision 0x01.
+* Two mends of the RTL, each with a bench run that failed before it. The AXI4-Lite
+  front end counts an access only at the edge where its valids and readies are high
+  together, so a write or read cut by `axil_rst_n` between its ready edge and the next
+  changes nothing (`test=axil_reset_cut`). Every own sum is formed on fixed slots of
+  the period counter and kept in a ring of 26 sums that the cascade reads at its lag,
+  so a `CASCADE_LAG` written just before the strobe that enables the combiner gives
+  every own beat the sum of its own aligned time (`test=lag_change`). A weight write
+  now reaches the beats that leave 16 + `CASCADE_LAG` cycles after its BVALID (16
+  before).
+* A clock pin skew budget: the top may deliver `clk` and `axil_clk` of one slice up to
+  15 ps apart either way at SS and FF. Both SDC files time the paths between the two
+  clocks with 15 ps more uncertainty, and the flat row of `make top-check` times each
+  slice's crossings with it.
 
-* The bench has a ninth run, `test=cascade_sat`. The nine runs, coverage (99.8% of
-  lines, 98.7% of branches) and mutants pass on the 1.3.1 RTL in sign-off, and CI
-  passed at c8488bb in 19 minutes. The eight earlier runs are unchanged.
-* `make signoff` rebuilds the 1.3 base and holds it to `eco/base_1_3.fingerprint`,
-  written from run 20's database. Run 23's clean rebuild matched it exactly, and a copy
-  with one filler moved fails the check.
-* On run 20's database (run 22) sign-off's `equiv` against the resynthesised 1.3.1
-  netlist, `rtl` against the 1.3.1 RTL and `[frozen]` passed, with 0 cells added,
-  removed, resized or moved and no change to the base layers, pins, pin order, outline
-  or clock tree. The spares keep their names.
-* The spare report holds the used spares to the nets of `eco/cascade_sat/change.txt`
-  and the free ones to their tie, and fails on faults planted on free spares and on a
-  used one.
+Run 24 built it from a clean checkout of commit 2efa9a4 with `build/` empty (`make
+signoff`, 8 flow threads, 2 h 40 min with the sign-off run). The sign-off gave SIGNOFF
+PASS with `--record` (28 checks passed), whose figures are in `runs/signoff.csv` as of
+commit c9c6585, and `signoff run signoff/valleybrook.toml --release` from that commit
+gave SIGNOFF PASS (29 checks passed). The record is `runs/24_release_1_4.rst`. `signoff/pending` is empty, and
+`signoff lock` passes with the locked testbench. The `valleybrook_eco` rows of
+`runs/signoff.csv` are those of the metal-only trial on release 1.3 (run 21).
 
-Open for 1.3.1:
+Release 1.3.1 put the cascade saturation status into the 1.3 base in the metal layers
+alone and was not signed off (runs 22 and 23). Its scripts, the change in
+`eco/cascade_sat/` and the metal-only stage, stay in `eco/` and run at commit cb23255.
+Earlier releases stay buildable by commit: release 1.3 at 66a5044 (built from 816635a,
+record `runs/20_release_1_3.rst`), release 1.2 at b68af86 (built from 06bbc44, record
+`runs/17_release_1_2.rst`), release 1.1 at 0378e27 (record `runs/16_release_1_1.rst`)
+and release 1.0 at d9c0b2d (record `runs/13_release.rst`), each with `git checkout
+COMMIT && make signoff`.
 
-* Setup at SS is missed by 117.1 ps on a new status bit in run 23 (the metal-only
-  stage's extracted timing), because that mapping kept the spares near clock wires and
-  four clusters out of use and spread each bit over three clusters. The mapping is
-  back to the compact one, which on run 20's base read +20.7 ps of setup at SS (a base
-  path) and +1.7 ps of hold at FF at the stage (run 22). Run 23 also resumed its change
-  stage three times on later commits in the same folder, so it is not the clean
-  release run.
-* In run 23, 208 new wire shapes (188 with the compact mapping) keep only 18 nm (the default) from a clock wire where the clock
-  wire passes within 60 nm of a pin that the change lands on, against the clock rule's
-  36 nm on M2 and M3. Cutting the grown clock copies back around the pins instead left
-  the router with 43 and then 50 markers.
-* The router's own DRC over the touched nets, the hand-off views, the own checks, the
-  top check, the hold census, the layout picture and sign-off have not been read on a
-  1.3.1 database. `runs/signoff.csv` holds no 1.3.1 row, and `doc/layout.png` is still
-  run 20's.
-* `IDENT` still reads revision 0x01 in 1.3.1.
+What release 1.4 changed in the flow:
 
-**Release 1.3, signed off.** Release 1.3 makes the base ready for a later change in the
-metal layers alone: it carries 731 spare cells, keeps 20 ps of setup margin at SS,
-and holds the SRAM clock pins to the register pins' slew. The RTL and the testbench
-are unchanged. Run 20 built it from a clean checkout of commit 816635a with `build/`
-empty (`make signoff`, 8 flow threads, 2 h 26 min with the sign-off run). The
-sign-off gave SIGNOFF PASS with `--record` (28 checks passed), whose figures are in
-`runs/signoff.csv` as of commit 66a5044, and `signoff run signoff/valleybrook.toml
---release` from that commit passed on the same build (29 checks). The record is `runs/20_release_1_3.rst`. `signoff/pending` is empty, and
-`signoff lock` passes with the locked testbench.
+* The tree stage splits the net above a slow leaf of four sinks or fewer, whose slew
+  comes from that net's load, and takes up to six split passes. Run 24 used six, for a
+  one-sink leaf of the lane word's gated tree.
+* The route stage keeps the 25 ps setup uncertainty on the SRAM clock pins beside their
+  wider hold figure.
+* The constraints carry the pin skew budget as inter-clock uncertainty (40 ps setup,
+  23 ps hold between `clk` and `axil_clk`), in both modes.
 
-A metal-only change was tried on this base (run 21, `runs/21_metal_eco_trial.rst`):
-one spare buffer put into a net with setup slack, with every other net held. Its own configuration, `signoff/valleybrook_eco.toml`, gave SIGNOFF PASS with
-`--record` (29 checks passed). Its `[frozen]` check found no cell added, removed,
-resized or moved, no change to the base layers, pins, pin order, outline or clock
-tree, and 3 nets rerouted, all three touched by the change.
-The trial is not a release.
-
-Earlier releases stay buildable by commit: release 1.2 at b68af86 (built from
-06bbc44, record `runs/17_release_1_2.rst`), release 1.1 at 0378e27 (record
-`runs/16_release_1_1.rst`) and release 1.0 at d9c0b2d (record
-`runs/13_release.rst`), each with `git checkout COMMIT && make signoff`.
-
-What release 1.3 changed in the flow:
-
-* Spare cells: 731 in 43 clusters (inverters, buffers, NAND2, NOR2, AND2, OR2,
-  AOI21, OAI21, XOR2, XNOR2, AO22 for a mux, the four hold delay cells, 86 scan
-  flops and a tie cell each), created after global placement and held by name,
-  placement status and dont_touch through every later stage. The spare flops are
-  sinks of the clock tree (64 on `clk`, 22 on `axil_clk`) and sit on the scan chains.
-  The integration notes give the plan and the metal-only ECO procedure.
-* Setup is repaired to 20 ps at SS at the tree stage, after global route and in the
-  ECO, hold repair may not take a path below it, and the Vt recovery has a fixed
-  floor of 20 ps. In runs 16 and 17 every stage repaired to 0 ps, and sign-off's
-  figure followed the clock arrival on one NCO bank path (run 18).
-* Each SRAM clock has a tap on the tree and a driver beside its pin, and the tree
-  report, `flow/clock_slew.tcl` and the ECO read the SRAM clock pins too.
-* The flow's extraction takes the platform's cut resistances, as sign-off's does, and
-  the ECO stage's figures now equal sign-off's on the same database (setup +20.3
-  against +20.28 ps at SS, hold +3.0 against +2.95 ps at FF, run 19). Run 17's
-  -2.3 ps was the ECO's figure before its own repair, not a figure of the final
-  database.
-* `make metal-eco` and `make eco-signoff` build and sign off a metal-only change
-  with its own configuration, `signoff/valleybrook_eco.toml`.
-
-| Figure (sign-off unless noted) | Release 1.1 (run 16) | Release 1.2 (run 17) | Release 1.3 (run 20) |
+| Figure (sign-off unless noted) | Release 1.2 (run 17) | Release 1.3 (run 20) | Release 1.4 (run 24) |
 | --- | --- | --- | --- |
-| Setup slack, SS | +16.1 ps | +8.1 ps | +20.3 ps |
-| Hold slack, SS / TT / FF | +15.7 / +11.7 / +6.1 ps | +10.1 / +5.9 / +3.0 ps | +4.2 / +6.0 / +3.0 ps |
-| Register clock pin slew, TT | 45.6 ps | 31.9 ps | 37.7 ps |
-| SRAM clock pin slew, TT (census) | 64.3 ps | 66.3 ps | 25.7 ps |
-| Register clock skew | 48.3 ps | 49.7 ps | 53.1 ps |
-| Port register skew (limit 40.7 ps) | 18.3 ps | 18.9 ps | 28.9 ps |
-| Power, SS, workload run (target at most 59.8 mW) | 60.0 mW | 59.3 mW | 59.6 mW |
-| Hold delay cells and buffers in use (flow) | 1,184 | 1,026 | 871 |
-| Of them asked for by no check (census) | 609 | 489 | 322 |
-| Spare cells (scan flops), area | none | none | 731 (86), 96.2 um2 |
-| Farthest row site from a spare cluster (target 20 um) | none | none | 19.36 um |
-| SLVT share | not recorded | 0.8% | 0.8% |
-| Placed cells; wire | 58,614; 300.6 mm | 58,459; 299.5 mm | 59,070; 303.9 mm |
+| Setup slack, SS | +8.1 ps | +20.3 ps | +20.5 ps |
+| Hold slack, SS / TT / FF | +10.1 / +5.9 / +3.0 ps | +4.2 / +6.0 / +3.0 ps | +15.7 / +8.0 / +3.0 ps |
+| Crossings with the 15 ps pin skew, worst hold SS / FF (flat row, a slice alone) | not timed | not timed | +31.6 / +4.8 ps |
+| Register clock pin slew, TT | 31.9 ps | 37.7 ps | 45.5 ps |
+| SRAM clock pin slew, TT (census) | 66.3 ps | 25.7 ps | 25.5 ps |
+| Register clock skew | 49.7 ps | 53.1 ps | 42.0 ps |
+| Port register skew (limit 40.7 ps) | 18.9 ps | 28.9 ps | 18.8 ps |
+| Power, SS, workload run (1.3 was held to at most 59.8 mW) | 59.3 mW | 59.6 mW | 60.8 mW |
+| Hold delay cells and buffers in use (flow) | 1,026 | 871 | 929 |
+| Of them asked for by no check (census) | 489 | 322 | 257 |
+| Spare cells (scan flops), area | none | 731 (86), 96.2 um2 | 748 (88), 98.5 um2 |
+| Farthest row site from a spare cluster (target 20 um) | none | 19.36 um | 19.50 um |
+| SLVT share | 0.8% | 0.8% | 0.7% |
+| Placed cells; wire | 58,459; 299.5 mm | 59,070; 303.9 mm | 59,834; 313.7 mm |
 
-Missed targets of release 1.2, kept as listed:
+Missed, kept as listed:
 
-* At most 800 hold delay cells: 1,026 reached in 1.2. Fewer than 200 asked for by
-  no check once extracted: 489. Repair at the tree stage to 5 ps (run 16), at global
-  route to 7 ps and to 3 ps (trials), and at global route to 2 ps (run 17) gave 1,184,
-  1,164, 990 and 1,026. About 260 cells serve port inputs, whose minimum input delay
-  is 0 ps at the port registers, and about 450 sit between a flop's inverted output
-  and one inverter ahead of a D pin or an SRAM write input. One HB4xp67 gives about
-  32 ps at FF, so a path a few ps short gets far more than it needs. Release 1.3 has
-  871 hold delay cells and buffers in use, of which the census finds 322 asked for by
-  no check, so both targets are still missed.
+* Power at SS in the workload run is 60.8 mW, 1.0 mW over the 59.8 mW that release 1.3
+  was held to. The ring of 26 sums and the rest of the reduction tree's 1,333 registers
+  take 0.74 mW of it; the rise against 1.3 was not broken down further (run 24 record).
+* At most 800 hold delay cells and buffers, and fewer than 200 asked for by no check
+  once extracted (targets of release 1.2): 929 and 257 in 1.4. Of the 929, 497 drive an
+  inverter (most between a flop's inverted output and an inverter ahead of a D pin or
+  an SRAM write input) and 193 a scan input (hold census of run 24). Four different
+  repair settings in runs 16 and 17 gave 990 to 1,184.
 
 Open, and not part of the sign-off:
 
@@ -149,53 +107,55 @@ Open, and not part of the sign-off:
 * The flat row leaves the block's other ports open, and its hop wires are
   estimates, not routes.
 * The ECO stage's retry on a pin without an access point (DRT-1231) has not
-  occurred in runs 12 to 20, so it has not run on this design since it changed.
-* The base flow's ECO stage still takes the spacing rule off the clock nets before it
-  routes. The trial of run 21 keeps only 18 nm from a clock wire in 13 places on M2
-  and M3 (found in run 22).
-* Port register skew reads 28.9 ps against its limit of 40.7 ps, 5% of the period, as
-  the sign-off report gives it (18.9 ps in 1.2). Earlier records quoted 30 ps. The
-  hop hold at FF with 50 ps of neighbour skew is +6.0 ps (+13.3 ps in 1.2). Both pass.
-  The cause of the skew rise was not traced beyond the tree stage with spares.
-* Run 17's routed database was not rebuilt for the side-by-side paths of run 18, so
-  the setup loss of 1.2 rests on its tree stage and on run 16's sign-off paths.
+  occurred in runs 12 to 24, so it has not run on this design since it changed.
+* The base flow's ECO stage takes the spacing rule off the clock nets before it
+  routes (265 nets in run 24). `scripts/check_clock_spacing.py`, run by hand on run
+  24's final database over the 40 ECO nets that the route change report names (of 117
+  changed or added), found 86 shapes closer to a clock wire than the clock rule (36 nm on M2 and M3, 48 nm
+  on M4 and M5), at 18 and 24 nm at the least, and failed on the 51 of them that lie
+  away from a pin landing. Sign-off's DRC passes them.
+* No bench run rewrites a weight while `CASCADE_LAG` is above 0, so the later weight
+  write bound of 16 + `CASCADE_LAG` cycles is held by the model and the RTL alike but
+  not probed at its edge.
+* The bench runs the eight-antenna build alone. The build with `ANTENNAS` = 6 is not
+  simulated.
 
-The RTL was frozen as of commit 5979dfb and changed once after it, so that
-synthesis keeps the register names that the sign-off check pairs. The outline
-is the one the specification derives (die 190.080 x 136.080 um, core 190.080 x
-135.000 um).
+The outline is the one the specification derives (die 190.080 x 136.080 um, core
+190.080 x 135.000 um), frozen at RTL freeze.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Clock `clk` | 813.8 ps (1.2288 GHz), SS, 5% OCV, 25 ps setup uncertainty; at least +16 ps kept for a metal-only change | setup slack +20.3 ps (SS, functional and shift) | sign-off, run 20 |
-| Clock `axil_clk` | 1,627.6 ps (clk/2) | met in both modes | sign-off, run 20 |
-| Hold | met at SS, TT and FF, 8 ps uncertainty | SS +4.2 ps, TT +6.0 ps, FF +3.0 ps (the flow aims at +2 ps at FF) | sign-off, run 20 |
-| Slew | at most 0.32 ns | no pin over | sign-off `electrical`, run 20 |
-| Clock pin slew | at most 60 ps at TT, registers and SRAMs | registers 37.7 ps (sign-off `clocks`); SRAMs 25.7 ps (census) | run 20 |
-| Port budgets | sample stream 330 ps, cascade 370 ps, AXI4-Lite 810 ps | SDC checked, paths met | sign-off, run 20 |
-| Port registers | within 5% of the period (40.7 ps) of the mean arrival | 28.9 ps | sign-off `clocks`, run 20 |
+| Clock `clk` | 813.8 ps (1.2288 GHz), SS, 5% OCV, 25 ps setup uncertainty; at least +16 ps kept for a metal-only change | setup slack +20.5 ps (SS, functional and shift) | sign-off, run 24 |
+| Clock `axil_clk` | 1,627.6 ps (clk/2) | met in both modes | sign-off, run 24 |
+| Clock pin skew | `clk` and `axil_clk` of a slice up to 15 ps apart either way, SS and FF | crossings timed with 40 ps setup and 23 ps hold uncertainty: worst hold +31.6 ps SS, +4.8 ps FF | sign-off and `make top-check`, run 24 |
+| Hold | met at SS, TT and FF, 8 ps uncertainty | SS +15.7 ps, TT +8.0 ps, FF +3.0 ps (the flow aims at +2 ps at FF) | sign-off, run 24 |
+| Slew | at most 0.32 ns | no pin over (worst 0.288 ns at FF) | sign-off `electrical`, run 24 |
+| Clock pin slew | at most 60 ps at TT, registers and SRAMs | registers 45.5 ps (sign-off `clocks`); SRAMs 25.5 ps (census) | run 24 |
+| Port budgets | sample stream 330 ps, cascade 370 ps, AXI4-Lite 810 ps | SDC checked, paths met | sign-off, run 24 |
+| Port registers | within 5% of the period (40.7 ps) of the mean arrival | 18.8 ps | sign-off `clocks`, run 24 |
 | Loop update | at most 30 cycles | 30 cycles | bench `test=workload` |
 | Cascade in to out | at most 4 cycles | 4 cycles | bench `test=workload` |
 | Beam rate | 8 beams at 122.88 MS/s (983.04 MS/s) | 983.04 MS/s | bench `test=workload` |
-| Cells | about 52,000 | 57,307 synthesized, 59,070 placed with scan, tree, buffers and 731 spares | sign-off `size`, run 20 |
-| Outline | 1.4 to 1 at 46% starting utilization | 1.397, 46.1% | `check_floorplan`, run 20 |
-| Pin edges | stream and cascade in west, cascade out east, AXI4-Lite north | passed | `check_floorplan`, run 20 |
-| Signal layers | M1 to M7, M8 and M9 for supplies | passed | sign-off `routing`, run 20 |
-| Reserved M7 tracks | no shape within 48 nm of every third track | passed, 990 tracks | `check_m7_tracks`, run 20 |
-| SLVT share | at most 25% of cells | 0.8% | `check_vt_mix`, run 20 |
-| Static IR drop | within 2% per rail, SRAMs at 3 mW | 1.08% VDD, 1.01% VSS, at 59.6 mW | sign-off `ir`, run 20 |
-| DRC and LVS | no class of error beyond a stock block's | passed, no router or deck marker | sign-off, run 20 |
-| Coverage | 90% of lines and branches | 99.8% lines, 98.6% branches | sign-off `coverage`, run 20 |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off `mutants`, run 20 |
-| Scan | full scan, chains of at most 600 | 16 chains (504 to 520 flops, 284 on `axil_clk`, spare flops included), shift simulated | `make scan-sim`, run 20 |
-| Reset | no control output unknown after reset | passed on the routed netlist | `make xprop`, run 20 |
-| Eight slices in a row | reserved tracks clear, cascade met at SS and FF | passed; from the views hold +177.2 ps SS, +85.7 ps FF | `make top-check`, run 20 |
-| Row timed flat | setup and hold met at SS and FF on every path, 50 ps neighbour skew | worst setup +20.3 ps SS, worst hold +3.0 ps FF (inside a slice), hop hold +6.0 ps FF with the skew | `make top-check`, run 20 |
+| Cells | about 52,000 | 57,875 synthesized, 59,834 placed with scan, tree, buffers and 748 spares | sign-off `size` and `check_vt_mix`, run 24 |
+| Outline | 1.4 to 1 at 46% starting utilization | 1.397, 46.62% | `check_floorplan`, run 24 |
+| Pin edges | stream and cascade in west, cascade out east, AXI4-Lite north | passed | `check_floorplan`, run 24 |
+| Signal layers | M1 to M7, M8 and M9 for supplies | passed | sign-off `routing`, run 24 |
+| Reserved M7 tracks | no shape within 48 nm of every third track | passed, 990 tracks | `check_m7_tracks`, run 24 |
+| SLVT share | at most 25% of cells | 0.7% | `check_vt_mix`, run 24 |
+| Static IR drop | within 2% per rail, SRAMs at 3 mW | 1.08% VDD, 1.01% VSS, at 60.8 mW | sign-off `ir`, run 24 |
+| DRC and LVS | no class of error beyond a stock block's | passed, no router or deck marker | sign-off, run 24 |
+| Coverage | 90% of lines and branches | 99.8% lines, 98.8% branches | sign-off `coverage`, run 24 |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off `mutants`, run 24 |
+| Scan | full scan, chains of at most 600 | 16 chains (533 to 546 flops, and 284 on `axil_clk`, spare flops included), shift simulated | `make scan-sim`, run 24 |
+| Reset | no control output unknown after reset | passed on the routed netlist | `make xprop`, run 24 |
+| Eight slices in a row | reserved tracks clear, cascade met at SS and FF | passed; from the views hold +181.2 ps SS, +88.2 ps FF | `make top-check`, run 24 |
+| Row timed flat | setup and hold met at SS and FF on every path, 50 ps neighbour skew, 15 ps pin skew inside each slice | worst setup +20.5 ps SS, worst hold +3.0 ps FF (inside a slice), hop hold +7.8 ps FF with the neighbour skew | `make top-check`, run 24 |
 
 Slack, drop and power come from the sign-off command on the routed, extracted
 database. Figures through the SRAMs rest on their typical-only timing view and
-are estimates. Every figure in the table comes from run 20 (the clean build of
-commit 816635a), and the bench rows from the sign-off command in that run.
+are estimates. Every figure in the two tables for release 1.4 comes from run 24 (the
+clean build of commit 2efa9a4), and the bench rows from the sign-off command in that
+run.
 
 ## Running it
 
@@ -233,8 +193,8 @@ Other targets:
 
 `build/` may be a link to a folder elsewhere. Nothing under it is committed. From an empty
 `build/`, `make signoff` ran the flow, the views, the own checks and the sign-off run
-in 2 h 26 min on 8 flow threads (run 20, with other work on the machine). The sign-off run itself
-takes about 15 minutes on 8 threads. `SIGNOFF_FLAGS` takes `--record` or
+in 2 h 40 min on 8 flow threads (run 24, with a CI run at 4 threads on the machine for
+its first half hour). The sign-off run itself takes about 17 minutes on 8 threads. `SIGNOFF_FLAGS` takes `--record` or
 `--release`, not both: the sign-off command refuses a release that writes its own
 record.
 
