@@ -15,8 +15,9 @@ registers it feeds and the SRAMs outlined, pins in red. The alignment buffers
 stand at the west corners and the weight banks on the north and south edges. The
 derotator (yellow) and the angle detector (green) lie at the west centre, the
 NCOs and loop filters (orange, teal) in the north-east, the reduction tree with its
-ring of sums (dark red) at the centre, and the combiner lanes in the east half. Drawn by `scripts/layout_picture.py`
-(`make picture`) from run 24, with the spare cells in cyan.
+ring of sums (dark red) at the centre, and the combiner lanes in the east half. Drawn
+by `scripts/layout_picture.py` (`make picture`) from run 24, with the spare cells in
+cyan.
 
 ## Status
 
@@ -44,8 +45,8 @@ Run 24 built it from a clean checkout of commit 2efa9a4 with `build/` empty (`ma
 signoff`, 8 flow threads, 2 h 40 min with the sign-off run). The sign-off gave SIGNOFF
 PASS with `--record` (28 checks passed), whose figures are in `runs/signoff.csv` as of
 commit c9c6585, and `signoff run signoff/valleybrook.toml --release` from that commit
-gave SIGNOFF PASS (29 checks passed). The record is `runs/24_release_1_4.rst`. `signoff/pending` is empty, and
-`signoff lock` passes with the locked testbench. The `valleybrook_eco` rows of
+gave SIGNOFF PASS (29 checks passed). The record is `runs/24_release_1_4.rst`.
+`signoff/pending` is empty, and `signoff lock` passes with the locked testbench. The `valleybrook_eco` rows of
 `runs/signoff.csv` are those of the metal-only trial on release 1.3 (run 21).
 
 Release 1.3.1 put the cascade saturation status into the 1.3 base in the metal layers
@@ -111,12 +112,11 @@ Open, and not part of the sign-off:
 * The base flow's ECO stage takes the spacing rule off the clock nets before it
   routes (265 nets in run 24). `scripts/check_clock_spacing.py`, run by hand on run
   24's final database over the 40 ECO nets that the route change report names (of 117
-  changed or added), found 86 shapes closer to a clock wire than the clock rule (36 nm on M2 and M3, 48 nm
-  on M4 and M5), at 18 and 24 nm at the least, and failed on the 51 of them that lie
-  away from a pin landing. Sign-off's DRC passes them.
-* No bench run rewrites a weight while `CASCADE_LAG` is above 0, so the later weight
-  write bound of 16 + `CASCADE_LAG` cycles is held by the model and the RTL alike but
-  not probed at its edge.
+  changed or added), found 86 shapes closer to a clock wire than the clock rule (36 nm
+  on M2 and M3, 48 nm on M4 and M5), at 18 and 24 nm at the least, and failed on the 51
+  of them that lie away from a pin landing. Sign-off's DRC passes them.
+* No bench run rewrites a weight while `CASCADE_LAG` is above 0, so the weight write
+  bound of 16 + `CASCADE_LAG` cycles is not tested at its edge.
 * The bench runs the eight-antenna build alone. The build with `ANTENNAS` = 6 is not
   simulated.
 
@@ -167,8 +167,8 @@ It runs the sign-off command on the lock, the design description, the eleven ben
 runs, coverage and mutants, synthesizes and places the block, holds the
 placed database to its constraints with `signoff run --early`, runs the floorplan
 and scan check (and its planted faults), the four-state reset simulation (and its
-planted fault), and the project's own checks on their bad inputs. Through `.ci/run` on a clean clone,
-with 12 threads, it took 17 minutes at commit 567555a.
+planted fault), and the project's own checks on their bad inputs. Through `.ci/run` on
+a clean clone, with 12 threads and an empty `HOME`, it took 19 minutes at commit 8524ab6.
 
 Other targets:
 
