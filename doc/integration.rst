@@ -315,8 +315,8 @@ overflowed in which slice and turn that beam's weights down there or upstream.
      - a valid beat of beam b leaves on ``cas_out`` with its I or its Q clamped
 
 The bits behave exactly like ``STATUS[5:0]``. They are cleared by ``rst_n`` and by a
-write of 1, an event in the cycle of the clear sets the bit again, and an event shows
-in a ``STATUS`` read whose handshake comes 32 or more ``clk`` cycles after it. A sum of
+write of 1, an event in the cycle of the clear sets the bit again, and an event shows in
+a ``STATUS`` read whose AR handshake comes 32 or more ``clk`` cycles after it. A sum of
 +2^25 - 1 or -2^25 passes unclamped, and one step beyond is clamped. A slice in
 pass-through (``COMBINE_EN`` at 0, or unaligned) adds nothing, so its bits stay 0. For
 example, a read of 0x0012_0100 from slice 5 says that beams 1 and 4 clamped in slice 5
