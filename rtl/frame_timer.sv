@@ -348,14 +348,17 @@ module frame_timer (
     end
 
     // Lagged schedule
-    // The lagged time runs CASCADE_LAG cycles behind the period counter. In every cycle
-    // while the combiner is off, and once after each accepted strobe, we take its phase
-    // afresh from the period counter and the register, and the lag with it. Only the
+    // The lagged time runs CASCADE_LAG cycles behind the period counter. We take its
+    // phase afresh from the period counter and the register, and the lag with it, in
+    // every cycle while the combiner is off and once after a strobe accepted with the
+    // combiner on. An enabling strobe keeps the take of its own accept cycle, so that a
+    // lag write landing next to it cannot split the period between two lags. Only the
     // cascade and the store read follow this lag, so a new lag moves no sum in flight.
     logic [3:0] lag_units_q;
     logic [1:0] lag_tens_q;
     logic [3:0] used_units_q;
     logic [1:0] used_tens_q;
+    logic       combine_before_q;
     logic       follow;
     logic [4:0] lag_sum;
     logic [3:0] follow_phase;
@@ -382,7 +385,15 @@ module frame_timer (
         end
     end
 
-    assign follow = strobe_accept || !combine_en;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            combine_before_q <= 1'b0;
+        end else begin
+            combine_before_q <= combine_en;
+        end
+    end
+
+    assign follow = (strobe_accept && combine_before_q) || !combine_en;
 
     // The lagged phase of the next cycle is phase_q + 2 - CASCADE_LAG, modulo 10.
     always_comb begin
