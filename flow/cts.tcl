@@ -56,6 +56,52 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Leaf buffers beside their registers
+# The tree builder left two leaf buffers of the NCO bank's snap gate by the root,
+# 33 and 38 um west of their registers. Placement estimates read 42 ps at SS there,
+# and the routed leaves 54 and 66 ps (run 25). A leaf buffer farther than 20 um
+# from the centre of its registers moves there, with the dummy loads of its net.
+set clock_leaf_reach 20
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers {}
+    set loads {}
+    set other 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+            lappend registers $inst
+        } elseif {[string match clkload* [$inst getName]]} {
+            lappend loads $inst
+        } elseif {[$iterm isInputSignal]} {
+            incr other
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    if {![llength $registers] || $other} continue
+    set sum_x 0
+    set sum_y 0
+    foreach inst $registers {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $registers]}]
+    set centre_y [expr {$sum_y / [llength $registers]}]
+    lassign [$driver getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    if {abs($x - $centre_x) + abs($y - $centre_y) <= $clock_leaf_reach * $dbu} continue
+    foreach inst [list $driver {*}$loads] { $inst setLocation $centre_x $centre_y }
+    incr moved
+}
+puts "leaf buffers moved to their registers: $moved"
+detailed_placement
 estimate_parasitics -placement
 
 # Leaves over the slew aim
