@@ -170,6 +170,11 @@ package valleybrook_ref;
       fail("model self-check: detector angles");
   endfunction
 
+  // lag taken at a strobe, where no single lag is known
+  localparam int LAG_UNKNOWN = -1;
+  localparam int LAG_NEITHER = -2;
+  localparam int LAG_BOTH = -3;
+
   // predicted cascade beat
   typedef struct {
     bit any;
@@ -185,6 +190,7 @@ package valleybrook_ref;
     bit [2:0] pass_beam;
     bit [25:0] pass_i;
     bit [25:0] pass_q;
+    bit two_lags;
     int epoch;
     int early_count;
     longint early_i [9];
@@ -248,6 +254,7 @@ module valleybrook_model #(
 
 
   beat_t prediction [16];
+  beat_t prediction_old [16];
 
   // time; the epoch counts resets of the clk domain
   longint cycle;
@@ -288,6 +295,24 @@ module valleybrook_model #(
   longint   loop_fall_end [8];
   longint   symbol_write_start;
   longint   symbol_write_end;
+
+  // CASCADE_LAG write in flight, with the lag it replaces
+  int       lag_before;
+  longint   lag_write_start;
+  longint   lag_write_rise;
+
+  // Both lags stand from an enabling strobe inside that write's free window to the next
+  // accepted strobe. Entry 0 is the copy (the new lag) and entry 1 the old lag.
+  bit       two_lags;
+  int       candidate_lag [2];
+  bit [1:0] candidate_live;
+  longint   candidate_out [2];
+  bit       candidates_open;
+  longint   candidates_strobe;
+  longint   candidates_end;
+  int       lag_taken;
+  longint   lag_taken_strobe;
+  int       lag_decisions;
 
   // symbols, by start period
   int       symbol_count;
@@ -411,6 +436,7 @@ module valleybrook_model #(
     for (int i = 0; i < 16; i++) begin
       prediction[i] = '{default: 0};
       prediction[i].any = 1;
+      prediction_old[i] = prediction[i];
     end
     for (int b = 0; b < 2; b++)
       for (int w = 0; w < 256; w++) begin
@@ -433,6 +459,16 @@ module valleybrook_model #(
     combine_copy = 0;
     loop_copy = 0;
     lag_copy = 0;
+    two_lags = 0;
+    candidate_lag = '{0, 0};
+    candidate_live = 0;
+    candidate_out = '{FOREVER, FOREVER};
+    candidates_open = 0;
+    candidates_strobe = -FOREVER;
+    candidates_end = FOREVER;
+    lag_taken = LAG_UNKNOWN;
+    lag_taken_strobe = -FOREVER;
+    lag_decisions = 0;
     sticky_uncertain = 0;
     clear_start = -FOREVER;
     clear_end = -FOREVER;
@@ -458,6 +494,9 @@ module valleybrook_model #(
     combine_fall_end = -FOREVER;
     symbol_write_start = FOREVER;
     symbol_write_end = FOREVER;
+    lag_before = 0;
+    lag_write_start = FOREVER;
+    lag_write_rise = FOREVER;
     for (int a = 0; a < 8; a++) begin
       loop_fall_start[a] = FOREVER;
       loop_fall_end[a] = -FOREVER;
@@ -581,6 +620,15 @@ module valleybrook_model #(
       axil_fall();
     axil_pin_previous = axil_rst_n;
 
+    // The lag write's BVALID is taken in every clk cycle, because the front-end edges see it
+    // a cycle after it rises.
+    if (lag_write_rise == FOREVER && cycle > lag_write_start && bvalid)
+      lag_write_rise = cycle;
+
+    // the last beat of a period with two lags has been checked
+    if (candidates_open && cycle >= candidates_end)
+      close_candidates();
+
     if (cycle >= 0) begin
       decide_beat(core_reset_now);
       if (axil_rise && axil_started)
@@ -648,14 +696,41 @@ module valleybrook_model #(
     return q;
   endfunction
 
-  function automatic void decide_beat(bit in_reset);
-    beat_t beat;
-    longint out_cycle;
+  // own beam or idle slot of the beat that leaves in out_cycle on one lag
+  function automatic void schedule_beat(inout beat_t beat, input longint out_cycle, input int lag,
+                                        output bit cascade_error);
     longint relative;
     int beam_slot;
+    cascade_error = 0;
+    relative = out_cycle - align_cycle;
+    beam_slot = int'(relative - lag) % 10;
+    if (beam_slot < 0)
+      beam_slot = beam_slot + 10;
+    if (beam_slot < 8) begin
+      beat.own = 1;
+      beat.beam = beam_slot[2:0];
+      beat.tau = int'(floor_div(relative - lag - beam_slot, 10)) - SCHEDULE_PERIODS;
+      if (cas_in_valid && cas_in_beam == beam_slot[2:0]) begin
+        beat.cas_i = signed_field(cas_in_i, 26);
+        beat.cas_q = signed_field(cas_in_q, 26);
+      end else if (cas_in_valid) begin
+        cascade_error = 1;
+      end
+    end else begin
+      beat.idle = 1;
+      if (cas_in_valid)
+        cascade_error = 1;
+    end
+  endfunction
+
+  function automatic void decide_beat(bit in_reset);
+    beat_t beat;
+    beat_t old_beat;
+    longint out_cycle;
     bit own_on;
     bit either;
     bit cascade_error;
+    bit old_error;
 
     beat = '{default: 0};
     out_cycle = cycle + 4;
@@ -664,6 +739,7 @@ module valleybrook_model #(
     beat.pass_i = cas_in_i;
     beat.pass_q = cas_in_q;
     cascade_error = 0;
+    old_error = 0;
 
     if (!started) begin
       beat.any = 1;
@@ -674,34 +750,27 @@ module valleybrook_model #(
     end else begin
       own_on = combine_copy && reg_combine;
       either = combine_copy && !reg_combine && cycle <= combine_fall_end;
-      if (own_on || either) begin
-        relative = out_cycle - align_cycle;
-        beam_slot = int'(relative - lag_copy) % 10;
-        if (beam_slot < 0)
-          beam_slot = beam_slot + 10;
-        if (beam_slot < 8) begin
-          beat.own = 1;
-          beat.beam = beam_slot[2:0];
-          beat.tau = int'(floor_div(relative - lag_copy - beam_slot, 10)) - SCHEDULE_PERIODS;
-          if (cas_in_valid && cas_in_beam == beam_slot[2:0]) begin
-            beat.cas_i = signed_field(cas_in_i, 26);
-            beat.cas_q = signed_field(cas_in_q, 26);
-          end else if (cas_in_valid) begin
-            cascade_error = 1;
-          end
-        end else begin
-          beat.idle = 1;
-          if (cas_in_valid)
-            cascade_error = 1;
-        end
-      end
       if (!own_on || either)
         beat.pass = 1;
-      if (cascade_error) begin
+      old_beat = beat;
+      if (own_on || either) begin
+        schedule_beat(beat, out_cycle, lag_copy, cascade_error);
+        if (two_lags) begin
+          schedule_beat(old_beat, out_cycle, candidate_lag[1], old_error);
+          beat.two_lags = 1;
+          old_beat.two_lags = 1;
+        end
+      end
+      if (cascade_error || old_error) begin
         if (either)
           hazard("bad cascade beat while COMBINE_EN falls");
-        sticky[CASCADE_ERROR] = 1;
-        note_event(CASCADE_ERROR);
+        // a bad beat on one lag only leaves the bit to the next read
+        if (cascade_error == old_error || !two_lags) begin
+          sticky[CASCADE_ERROR] = 1;
+          note_event(CASCADE_ERROR);
+        end else begin
+          sticky_uncertain[CASCADE_ERROR] = 1;
+        end
       end
     end
     // the sums as known now, for a beat that a reset overtakes before it leaves
@@ -709,6 +778,14 @@ module valleybrook_model #(
     if (beat.own)
       beat.early_count = own_sums(beat.tau, beat.beam, beat.early_i, beat.early_q);
     prediction[int'(out_cycle % 16)] = beat;
+    if (beat.two_lags) begin
+      old_beat.epoch = epoch;
+      if (old_beat.own)
+        old_beat.early_count = own_sums(old_beat.tau, old_beat.beam, old_beat.early_i, old_beat.early_q);
+      prediction_old[int'(out_cycle % 16)] = old_beat;
+    end else begin
+      prediction_old[int'(out_cycle % 16)] = beat;
+    end
   endfunction
 
   // own sums of a predicted beat: now, or as they were if a reset came since
@@ -720,23 +797,57 @@ module valleybrook_model #(
     return beat.early_count;
   endfunction
 
-  // A valid beat that leaves clamped sets the bit of its beam. Where the beat or its sum
-  // is open (candidate weight words, a falling COMBINE_EN, a reset nearby), or a clear
-  // is in flight, the bit is left to the next read.
-  function automatic void cascade_saturation();
-    beat_t beat;
+  // The output check calls this for each beat with two lags. A lag stays a candidate while
+  // every beat fits it, and the result says whether this beat fits one still standing.
+  function automatic bit narrow_lags(longint c, bit fits_new, bit fits_old);
+    bit [1:0] live;
+    live = candidate_live & {fits_old, fits_new};
+    if (candidate_live != 0 && live == 0)
+      fail($sformatf("cycle %0d: neither CASCADE_LAG %0d nor %0d fits every beat since the strobe in cycle %0d",
+                     c, candidate_lag[0], candidate_lag[1], candidates_strobe));
+    for (int k = 0; k < 2; k++)
+      if (candidate_live[k] && !live[k])
+        candidate_out[k] = c;
+    candidate_live = live;
+    return live != 0;
+  endfunction
+
+  function automatic void close_candidates();
+    string shown;
+    candidates_open = 0;
+    candidates_end = FOREVER;
+    lag_taken_strobe = candidates_strobe;
+    lag_decisions = lag_decisions + 1;
+    case (candidate_live)
+      2'b01: lag_taken = candidate_lag[0];
+      2'b10: lag_taken = candidate_lag[1];
+      2'b11: lag_taken = LAG_BOTH;
+      default: lag_taken = LAG_NEITHER;
+    endcase
+    if (lag_taken >= 0)
+      shown = $sformatf("lag %0d", lag_taken);
+    else if (lag_taken == LAG_BOTH)
+      shown = "both lags";
+    else
+      shown = $sformatf("neither lag (lag %0d ruled out in cycle %0d, lag %0d in cycle %0d)", candidate_lag[1],
+                        candidate_out[1], candidate_lag[0], candidate_out[0]);
+    $display("cycle %0d: the strobe in cycle %0d could take CASCADE_LAG %0d or %0d, the beats fit %s",
+             cycle, candidates_strobe, candidate_lag[1], candidate_lag[0], shown);
+    if (lag_taken == LAG_BOTH)
+      fail($sformatf("cycle %0d: the beats after the strobe in cycle %0d fit both CASCADE_LAG %0d and %0d",
+                     cycle, candidates_strobe, candidate_lag[1], candidate_lag[0]));
+  endfunction
+
+  // clamp outcome of one predicted beat over its candidate sums
+  function automatic void clamp_outcome(beat_t beat, output bit clamped, output bit unclamped);
     int count;
     longint own_i [9];
     longint own_q [9];
-    bit clamped;
-    bit unclamped;
-    bit near_reset;
-    beat = prediction[int'(cycle % 16)];
+    clamped = 0;
+    unclamped = beat.pass;
     if (!beat.own)
       return;
     count = beat_sums(beat, own_i, own_q);
-    clamped = 0;
-    unclamped = beat.pass;
     for (int k = 0; k < count; k++) begin
       if (sat(beat.cas_i + own_i[k], 26) != beat.cas_i + own_i[k] ||
           sat(beat.cas_q + own_q[k], 26) != beat.cas_q + own_q[k])
@@ -744,6 +855,35 @@ module valleybrook_model #(
       else
         unclamped = 1;
     end
+  endfunction
+
+  // A valid beat that leaves clamped sets the bit of its beam. Where the beat or its sum
+  // is open (candidate weight words, both lags standing, a falling COMBINE_EN, a reset
+  // nearby), or a clear is in flight, the bit is left to the next read.
+  function automatic void cascade_saturation();
+    beat_t beat;
+    beat_t old_beat;
+    int slot;
+    bit clamped;
+    bit unclamped;
+    bit near_reset;
+    slot = int'(cycle % 16);
+    beat = prediction[slot];
+    old_beat = prediction_old[slot];
+    if (beat.two_lags && candidate_live == 2'b11) begin
+      clamp_outcome(beat, clamped, unclamped);
+      if (clamped)
+        cascade_sat_uncertain[beat.beam] = 1;
+      clamp_outcome(old_beat, clamped, unclamped);
+      if (clamped)
+        cascade_sat_uncertain[old_beat.beam] = 1;
+      return;
+    end
+    if (beat.two_lags && candidate_live == 2'b10)
+      beat = old_beat;
+    if (!beat.own)
+      return;
+    clamp_outcome(beat, clamped, unclamped);
     if (!clamped)
       return;
     near_reset = (cycle - core_pin_fall >= 0 && cycle - core_pin_fall <= 8) ||
@@ -804,7 +944,18 @@ module valleybrook_model #(
   function automatic void start_symbol();
     int slot;
     bit overrun;
-    if (cycle >= symbol_write_start && cycle <= symbol_write_end)
+    bit enabling;
+    bit lag_written;
+    bit lag_open;
+
+    // A lag write met by the strobe that enables the combiner may be in the copy or not,
+    // from its AW/W handshake to the cycle in which BVALID rises. Outside that window the
+    // copy follows the register, so no hazard is raised for it.
+    enabling = reg_combine && !combine_copy;
+    lag_written = lag_write_start == symbol_write_start;
+    lag_open = enabling && lag_written && cycle >= lag_write_start && cycle <= lag_write_rise &&
+               lag_before != reg_lag;
+    if (cycle >= symbol_write_start && cycle <= symbol_write_end && !(enabling && lag_written))
       hazard("strobe while a per-symbol register changes");
     last_strobe_period = period;
     slot = symbol_count % 8;
@@ -820,6 +971,24 @@ module valleybrook_model #(
     combine_copy = reg_combine;
     loop_copy = reg_loop;
     lag_copy = reg_lag;
+
+    // periods with two lags
+    if (two_lags) begin
+      two_lags = 0;
+      candidates_end = cycle + 4;
+    end
+    if (lag_open) begin
+      if (candidates_open)
+        close_candidates();
+      two_lags = 1;
+      candidate_lag[0] = reg_lag;
+      candidate_lag[1] = lag_before;
+      candidate_live = 2'b11;
+      candidate_out = '{FOREVER, FOREVER};
+      candidates_open = 1;
+      candidates_strobe = cycle;
+      candidates_end = FOREVER;
+    end
     overrun = 0;
     if (sym_pilot) begin
       for (int a = 0; a < 8; a++) begin
@@ -1256,7 +1425,12 @@ module valleybrook_model #(
           reg_window_m1 = data[7:0];
           reg_seed = data[31:16];
         end
-        12'h010: reg_lag = data[4:0];
+        12'h010: begin
+          lag_before = reg_lag;
+          lag_write_start = cycle;
+          lag_write_rise = FOREVER;
+          reg_lag = data[4:0];
+        end
         12'h014: reg_skew_lo = data;
         12'h018: reg_skew_hi = data;
         12'h100: begin

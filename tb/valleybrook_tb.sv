@@ -539,6 +539,7 @@ module valleybrook_tb;
   int      cascade_latency_max = 0;
   int      cascade_latency_min = 1000;
   longint  cascade_latency_count = 0;
+  longint  beats_fitting_neither = 0;
 
   // clamped beats as the outputs show them, and sums that met a limit exactly
   longint  saturation_cycle [8] = '{default: -1};
@@ -586,19 +587,12 @@ module valleybrook_tb;
                      signed_field(cas_out_i, 26), signed_field(cas_out_q, 26));
   endfunction
 
-  task automatic check_output();
-    beat_t beat;
-    longint c;
+  // whether the output fits one predicted beat, and the own sums of that beat
+  function automatic bit beat_fits(beat_t beat, output bit own_hit, output int count,
+                                   output longint own_i [9], output longint own_q [9], output string expected);
     bit ok;
-    bit own_hit;
-    int count;
-    longint own_i [9];
-    longint own_q [9];
     longint out_i;
     longint out_q;
-    string expected;
-    c = cycle;
-    beat = model.prediction[c % 16];
     ok = 0;
     own_hit = 0;
     expected = "";
@@ -633,8 +627,56 @@ module valleybrook_tb;
         expected = {expected, $sformatf(" beam %0d of aligned time %0d (i %0d q %0d)", beat.beam, beat.tau, out_i, out_q)};
       end
     end
+    return ok;
+  endfunction
+
+  function automatic string lag_text(int index, bit [1:0] live);
+    return $sformatf(" on lag %0d%s:", model.candidate_lag[index], live[index] ? "" : " (ruled out)");
+  endfunction
+
+  task automatic check_output();
+    beat_t beat;
+    beat_t old_beat;
+    longint c;
+    bit ok;
+    bit old_ok;
+    bit own_hit;
+    bit old_hit;
+    bit [1:0] live;
+    int count;
+    int old_count;
+    longint own_i [9];
+    longint own_q [9];
+    longint old_i [9];
+    longint old_q [9];
+    string expected;
+    string old_expected;
+    c = cycle;
+    beat = model.prediction[c % 16];
+    ok = beat_fits(beat, own_hit, count, own_i, own_q, expected);
     if (!ok && reset_near(c) && !cas_out_valid)
       ok = 1;
+
+    // both lags stand: the beat must fit one that every earlier beat of the period fitted
+    if (beat.two_lags) begin
+      old_beat = model.prediction_old[c % 16];
+      old_ok = beat_fits(old_beat, old_hit, old_count, old_i, old_q, old_expected);
+      if (!old_ok && reset_near(c) && !cas_out_valid)
+        old_ok = 1;
+      live = model.candidate_live;
+      if (!ok && !old_ok)
+        beats_fitting_neither++;
+      expected = {lag_text(0, live), expected, " or", lag_text(1, live), old_expected};
+      if (old_ok && live[1] && !(ok && live[0])) begin
+        beat = old_beat;
+        own_hit = old_hit;
+        count = old_count;
+        own_i = old_i;
+        own_q = old_q;
+      end
+      ok = model.narrow_lags(c, ok, old_ok);
+      own_hit = own_hit && ok;
+    end
     if (!ok)
       fail($sformatf("cycle %0d: cas_out %s, expected%s", c, beat_text(), expected));
 
@@ -2546,6 +2588,8 @@ module valleybrook_tb;
   // watchdog and verdict
 
   task automatic verdict();
+    if (model.candidates_open)
+      model.close_candidates();
     $display("beats checked %0d: own %0d (nonzero own sum %0d), passed through %0d, zero %0d",
              beats_checked, own_beats, own_nonzero, pass_beats, zero_beats);
     $display("model loop updates %0d, stimulus hazards %0d", model.update_total, model.hazards);
