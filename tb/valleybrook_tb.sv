@@ -200,6 +200,9 @@ module valleybrook_tb;
 
   localparam int DFE_ORIGIN = 3;
 
+  // cycle of DFE period 0, moved only by a realignment
+  longint dfe_origin = DFE_ORIGIN;
+
   int     slot [8] = '{0, 1, 2, 3, 4, 5, 6, 7};
   int     skew_true [8] = '{default: 0};
   int     skew_next [8] = '{default: 0};
@@ -277,7 +280,7 @@ module valleybrook_tb;
   bit     pass_at_limits = 0;
 
   function automatic longint strobe_cycle_of(longint dfe_index);
-    return DFE_ORIGIN + 10 * dfe_index;
+    return dfe_origin + 10 * dfe_index;
   endfunction
 
   function automatic void data_symbol(longint t, output int si, output int sq);
@@ -442,8 +445,8 @@ module valleybrook_tb;
     int beam;
     bit valid;
     k = cycle;
-    dfe_period = (k - DFE_ORIGIN) >= 0 ? (k - DFE_ORIGIN) / 10 : -1;
-    dfe_phase = (k - DFE_ORIGIN) >= 0 ? int'((k - DFE_ORIGIN) % 10) : 0;
+    dfe_period = (k - dfe_origin) >= 0 ? (k - dfe_origin) / 10 : -1;
+    dfe_phase = (k - dfe_origin) >= 0 ? int'((k - dfe_origin) % 10) : 0;
 
     // strobe, with the DFE's skews following the registers from this symbol on
     sym_strobe = 0;
@@ -1969,7 +1972,7 @@ module valleybrook_tb;
 
     // a strobe off phase 0, and one too early
     quiet_point(100);
-    extra_strobe_cycle = cycle + 10 - ((cycle - DFE_ORIGIN) % 10) + 10 + 3;
+    extra_strobe_cycle = cycle + 10 - ((cycle - dfe_origin) % 10) + 10 + 3;
     wait_cycles(40);
     expect_status("after an off-phase strobe", STROBE_ERROR, 6'h31);
     clear_status(STROBE_ERROR);
@@ -2528,8 +2531,153 @@ module valleybrook_tb;
     wait_cycles(10 * 60);
   endtask
 
+  // ------------------------------------------------------------------
+  // CASCADE_LAG written with its AW/W handshake at a fixed offset from the strobe that
+  // enables the combiner. From the handshake up to the cycle in which BVALID rises the
+  // copy may take either lag, and every own beat up to the next accepted strobe must then
+  // leave on the one taken. The combiner is cleared again some 50 cycles before that
+  // strobe, so the strobe finds it off and the lag never moves while the combiner runs.
+
+  localparam int OFFSET_LOW = -8;
+
+  int offset_rounds [16] = '{default: 0};
+  int offset_misses [16] = '{default: 0};
+  int handshake_cycles = 0;
+
+  // AW/W handshake as seen in mid-cycle, in the cycle that ends with the axil_clk edge taking it
+  longint handshake_seen_cycle = -1;
+
+  always @(negedge clk)
+    if (s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready && !axil_clk)
+      handshake_seen_cycle = cycle;
+
+  task automatic write_timed(input longint present, input bit [12:0] addr, input bit [31:0] data,
+                             output longint handshake, output longint rise);
+    write_at(present, addr, data, rise);
+    handshake = handshake_seen_cycle;
+    if (handshake < present || rise <= handshake)
+      fail($sformatf("cycle %0d: no AW/W handshake seen for the write to 0x%03h presented in cycle %0d",
+                     cycle, addr, present));
+  endtask
+
+  function automatic string offset_text(longint offset);
+    if (offset == 0)
+      return "X";
+    return $sformatf("X %s %0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // the candidate lag that was ruled out last
+  function automatic int last_ruled_out();
+    return model.candidate_out[1] > model.candidate_out[0] ? 1 : 0;
+  endfunction
+
+  task automatic enable_round(input int old_lag, input int new_lag, input int offset);
+    longint strobe;
+    longint present;
+    longint handshake;
+    longint rise;
+    longint own_before;
+    int placed;
+    int allowed;
+    int errors_before;
+    int decisions;
+    int wrong;
+    int unfit_before;
+    string rule;
+    string taken;
+
+    // the last strobe found the combiner off, so this sets it for the next
+    symbol_write(CONTROL, control_word(8'h00, 1));
+    strobe = strobe_cycle_of(next_strobe);
+
+    // the old lag 100 periods ahead at the same phase, so its handshake times the new write
+    present = strobe + offset - handshake_cycles - 10 * 100;
+    write_timed(present, CASCADE, 32'(old_lag), handshake, rise);
+    handshake_cycles = int'(handshake - present);
+    errors_before = errors;
+    own_before = own_beats;
+    unfit_before = beats_fitting_neither;
+    decisions = model.lag_decisions;
+    write_timed(strobe + offset - handshake_cycles, CASCADE, 32'(new_lag), handshake, rise);
+    placed = int'(handshake - strobe);
+    if (placed != offset)
+      fail($sformatf("cycle %0d: AW/W handshake of the lag write at %s, planned %s", cycle,
+                     offset_text(placed), offset_text(offset)));
+
+    // the copy rule, from the handshake and BVALID as seen on the bus
+    if (rise < strobe) begin
+      allowed = new_lag;
+      rule = "new lag only";
+    end else if (handshake > strobe) begin
+      allowed = old_lag;
+      rule = "old lag only";
+    end else begin
+      allowed = -1;
+      rule = "either lag";
+    end
+
+    // the model must hold what the bus allows
+    wait_until(strobe + 1);
+    if (last_strobe_cycle != strobe || !model.combine_copy)
+      fail($sformatf("cycle %0d: the strobe in cycle %0d should enable the combiner", cycle, strobe));
+    if (allowed >= 0 && (model.two_lags || model.lag_copy != allowed))
+      fail($sformatf("cycle %0d: the model holds lag %0d%s at the strobe in cycle %0d, the bus allows lag %0d only",
+                     cycle, model.lag_copy, model.two_lags ? " and another" : "", strobe, allowed));
+    if (allowed < 0 && !(model.two_lags && model.candidate_lag[0] == new_lag && model.candidate_lag[1] == old_lag))
+      fail($sformatf("cycle %0d: the model does not hold both lags %0d and %0d at the strobe in cycle %0d",
+                     cycle, old_lag, new_lag, strobe));
+
+    // every beat up to the next accepted strobe
+    wait_until(strobe + 10 * symbol_length - 50);
+    axil_step();
+    write_expect(CONTROL, control_word(8'h00, 0), 2'b00);
+    wait_until(strobe + 10 * symbol_length + 10);
+    wrong = errors - errors_before;
+    if (wrong == 0 && own_beats - own_before < 8 * (symbol_length - 8))
+      fail($sformatf("cycle %0d: only %0d own beats after the strobe in cycle %0d", cycle, own_beats - own_before,
+                     strobe));
+    if (allowed < 0) begin
+      if (model.lag_decisions != decisions + 1 || model.lag_taken_strobe != strobe)
+        fail($sformatf("cycle %0d: no lag was decided for the strobe in cycle %0d", cycle, strobe));
+      taken = model.lag_taken >= 0 ? $sformatf("%0d", model.lag_taken) : "none";
+      if (model.lag_taken == LAG_NEITHER && model.candidate_out[0] == model.candidate_out[1])
+        taken = $sformatf("none (both ruled out at %s)", offset_text(model.candidate_out[0] - strobe));
+      else if (model.lag_taken == LAG_NEITHER)
+        taken = $sformatf("none (lag %0d ruled out last, at %s)", model.candidate_lag[last_ruled_out()],
+                          offset_text(model.candidate_out[last_ruled_out()] - strobe));
+    end else begin
+      taken = wrong == 0 ? $sformatf("%0d", allowed) : "none";
+    end
+    $display("cycle %0d: CASCADE_LAG %0d -> %0d, AW/W handshake at %s and BVALID at %s, X in cycle %0d, %s: lag taken %s, %0d beats wrong (%0d fit neither lag)",
+             cycle, old_lag, new_lag, offset_text(placed), offset_text(rise - strobe), strobe, rule, taken, wrong,
+             beats_fitting_neither - unfit_before);
+    if (placed - OFFSET_LOW >= 0 && placed - OFFSET_LOW < 16) begin
+      offset_rounds[placed - OFFSET_LOW]++;
+      if (wrong > 0)
+        offset_misses[placed - OFFSET_LOW]++;
+    end
+  endtask
+
+  // rst_n alone while the DFE periods move by five cycles, so the strobes after the
+  // realignment meet the other phase of axil_clk
+  task automatic shift_strobes();
+    quiet_point(200);
+    axil_step();
+    rst_n = 0;
+    wait_cycles(40);
+    dfe_origin = dfe_origin + 5;
+    next_strobe = (cycle - dfe_origin) / 10 + 3;
+    axil_step();
+    rst_n = 1;
+    wait_strobes(1);
+    align_cycle = last_strobe_cycle;
+    $display("cycle %0d: realigned, strobes now in %s cycles", cycle, align_cycle % 2 == 0 ? "even" : "odd");
+    wait_until(hold_end(align_cycle) + 10 * 10);
+  endtask
+
   task automatic run_lag_change();
     longint present;
+    longint handshake;
     longint rise;
     longint reset_cycles;
     int old_lag;
@@ -2582,6 +2730,48 @@ module valleybrook_tb;
       if (lag_rounds[d] > 0)
         line = {line, $sformatf(" %0d:%0d/%0d", d, lag_misses[d], lag_rounds[d])};
     $display("rounds with wrong beats by BVALID distance (distance:wrong/rounds):%s", line);
+
+    // The lag write at each offset around the enabling strobe, with strobes in odd cycles
+    // and then in even ones. These rounds take about as long again as the run up to here.
+    watchdog_cycles = watchdog_cycles + 160000;
+
+    // combiner off through a strobe, and the front end timed on the way
+    symbol_write(CONTROL, control_word(8'h00, 0));
+    quiet_point(60);
+    axil_step();
+    present = cycle;
+    write_timed(present, CASCADE, 32'd20, handshake, rise);
+    handshake_cycles = int'(handshake - present);
+    $display("AW/W handshake of a register write %0d cycles after it is presented, BVALID %0d cycles later",
+             handshake_cycles, rise - handshake);
+    wait_strobes(1);
+
+    // strobes in odd cycles
+    for (int offset = -6; offset <= 2; offset += 2)
+      enable_round(20, 2, offset);
+    enable_round(0, 31, -2);
+    enable_round(31, 0, -2);
+    enable_round(13, 12, -2);
+    enable_round(5, 9, -2);
+
+    // strobes in even cycles
+    shift_strobes();
+    for (int offset = -7; offset <= 3; offset += 2)
+      enable_round(20, 2, offset);
+    enable_round(0, 31, -1);
+    enable_round(31, 0, -1);
+    enable_round(13, 12, -1);
+    enable_round(5, 9, -1);
+
+    // summary by offset, and every offset from X - 6 to X + 2 met
+    line = "";
+    for (int k = 0; k < 16; k++)
+      if (offset_rounds[k] > 0)
+        line = {line, $sformatf(" %0d:%0d/%0d", k + OFFSET_LOW, offset_misses[k], offset_rounds[k])};
+    $display("rounds with wrong beats by AW/W handshake offset from X (offset:wrong/rounds):%s", line);
+    for (int offset = -6; offset <= 2; offset++)
+      if (offset_rounds[offset - OFFSET_LOW] == 0)
+        fail($sformatf("no round had its AW/W handshake at %s", offset_text(offset)));
   endtask
 
   // ------------------------------------------------------------------
