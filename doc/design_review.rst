@@ -120,8 +120,9 @@ review with no part in the change then worked every lag from 0 to 31 from the al
 strobe, lag changes at every phase around the enabling strobe and at a strobe while
 running, ``rst_n`` in traffic, the weight set at a symbol boundary and the weight write
 bound, by hand and in simulation of the timer, the tree and the cascade adder, and
-found no fault in the function. No bench run rewrites a weight word in use at a lag
-above 0.
+found no fault in the function. It did not meet the lag write of L6, which lands between
+two cycles in which the timer took the lag. No bench run rewrites a weight word in use
+at a lag above 0.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +175,18 @@ above 0.
        pointer that counts back the sums written since. The netlist fills 46.6% of the
        core (run 24).
      - the floorplan stage on the synthesized netlist, and ``make check-floorplan``
+   * - L6
+     - ``CASCADE_LAG`` goes from 20 to 2 with the AW/W handshake two cycles before the
+       strobe that enables the combiner. The timer took the lag in the accept cycle,
+       while the effective ``COMBINE_EN`` was still 0, and again in the next cycle for
+       the accepted strobe, after the write had landed. The first own beat left on lag
+       20 and the rest of the period on lag 2, so beam 5 left twice and beam 3 not at
+       all.
+     - high
+     - The lag is taken again after an accepted strobe only when the combiner was
+       already on before it, so an enabling strobe keeps the lag of its accept cycle.
+     - bench run ``test=lag_change``, rounds with the handshake around the enabling
+       strobe
 
 Release 1.3.1
 -------------

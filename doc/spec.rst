@@ -791,11 +791,13 @@ at six), so ``ANTENNAS`` stays 8. Four antennas would be further still.
 The RTL is frozen as of commit 5979dfb. A later RTL change needs a reason from a report,
 a review or a failing test. The freeze came after one more change, which split the two worst paths of the loop
 front end (the NCO's pending step and the sine table lookup) at the cost of 183 flops.
-The RTL has changed after the freeze for two reasons. The sign-off check of the netlist
+The RTL has changed after the freeze for three reasons. The sign-off check of the netlist
 against the RTL could not pair registers that synthesis renames or turns into constants.
 A ``CASCADE_LAG`` written shortly before the strobe that enables the combiner gave own beats
 the sums of another aligned time, so the own sums moved to the fixed schedule given under
-`Schedule of a period`_.
+`Schedule of a period`_. A ``CASCADE_LAG`` write that lands next to the enabling strobe
+could put the first own beat and the rest of that period on different lags, so the timer
+now takes the lag once at that strobe.
 The synthesis of the frozen RTL gives 57,215 cells, 7,862 flops and 11,750 um2
 (7,537 of cells and 4,213 of SRAM). The outline follows from that area. As read into
 OpenROAD the design has 11,830 um2 of cells and SRAMs (7,617 and 4,213). At 46% this
