@@ -80,7 +80,7 @@ Two make targets read ``build/views`` alone, whatever run made it:
 ``make check-views-bad`` and ``make top-check-bad`` run them on bad inputs (a LEF with
 six planted faults, a slice off the 0.192 um grid, an M7 obstruction on a reserved
 track, a 600 um gap in the cascade, a neighbour clocked 200 ps late in the flat row,
-and in the flat row ``axil_clk`` 60 ps late at slice 3 and 60 ps early at slice 5),
+and in the flat row at FF ``axil_clk`` 60 ps late at slice 3 and 60 ps early at slice 5),
 each of which must fail on its own fault.
 ``make own-checks`` runs all four.
 

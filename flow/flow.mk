@@ -252,7 +252,9 @@ top-check:
 # Five bad rows: slice_3 off the 0.192 um grid, an M7 obstruction on a reserved
 # track of the LEF, a 600 um gap in the cascade, slice_4 clocked 200 ps after
 # slice_3 in flat timing, and axil_clk 60 ps late at slice_3 and 60 ps early at
-# slice_5 against their clk. Each must fail on its own fault.
+# slice_5 against their clk. Each must fail on its own fault. The skewed axil_clk
+# is timed at FF, where the crossings keep the least hold. At SS run 25 kept
+# +62.1 ps of hold from axil_clk to clk, so slice_5 still passed there with +2.1 ps.
 top-check-bad:
 	$(call top_run,off_grid,$(VIEWS_BUILD)/valleybrook.lef,TOP_CASE=tests/cases/top_slice_off_grid.tcl)
 	@grep -q '^check_m7_tracks: violation cell obstruction of slice_3 ' $(TOP_BUILD)/off_grid/m7.log
@@ -278,17 +280,17 @@ top-check-bad:
 		$(TOP_BUILD)/flat_late_neighbour/row_ff.log
 	@grep -q '^top_flat: FAIL$$' $(TOP_BUILD)/flat_late_neighbour/row_ff.log
 	@echo "top-check-bad: flat hold failed on the hop to the late slice_4 alone, as it must"
-	$(call top_flat_run,flat_axil_skew,ss,TOP_CASE=tests/cases/top_flat_axil_skew.tcl)
-	@grep -q '^top_flat: PASS$$' $(TOP_BUILD)/flat_axil_skew/alone_ss.log
+	$(call top_flat_run,flat_axil_skew,ff,TOP_CASE=tests/cases/top_flat_axil_skew.tcl)
+	@grep -q '^top_flat: PASS$$' $(TOP_BUILD)/flat_axil_skew/alone_ff.log
 	@for k in 3 5; do \
-		grep -q "^top_flat: ss aligned slice_$$k, [0-9]* endpoints, setup +[0-9.]* ps, hold -" \
-			$(TOP_BUILD)/flat_axil_skew/row_ss.log || { echo "top-check-bad: slice_$$k not caught"; exit 1; }; \
+		grep -q "^top_flat: ff aligned slice_$$k, [0-9]* endpoints, setup +[0-9.]* ps, hold -" \
+			$(TOP_BUILD)/flat_axil_skew/row_ff.log || { echo "top-check-bad: slice_$$k not caught"; exit 1; }; \
 	done
-	@! grep -q '^top_flat: ss [a-z]* slice_[0-246-7], [0-9]* endpoints, setup [^,]*, hold -' \
-		$(TOP_BUILD)/flat_axil_skew/row_ss.log
-	@! grep -q '^top_flat: ss [a-z]* slice_[0-9] to slice_[0-9], [0-9]* endpoints, setup [^,]*, hold -' \
-		$(TOP_BUILD)/flat_axil_skew/row_ss.log
-	@grep -q '^top_flat: FAIL$$' $(TOP_BUILD)/flat_axil_skew/row_ss.log
+	@! grep -q '^top_flat: ff [a-z]* slice_[0-246-7], [0-9]* endpoints, setup [^,]*, hold -' \
+		$(TOP_BUILD)/flat_axil_skew/row_ff.log
+	@! grep -q '^top_flat: ff [a-z]* slice_[0-9] to slice_[0-9], [0-9]* endpoints, setup [^,]*, hold -' \
+		$(TOP_BUILD)/flat_axil_skew/row_ff.log
+	@grep -q '^top_flat: FAIL$$' $(TOP_BUILD)/flat_axil_skew/row_ff.log
 	@echo "top-check-bad: flat hold failed inside slice_3 and slice_5 alone, whose axil_clk is skewed, as it must"
 
 # Picture of the routed layout for the README, cells coloured by unit
