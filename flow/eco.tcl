@@ -23,8 +23,9 @@ set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_violations [sta::max_slew_violation_count]
 
-# The ECO edits no clock net, so a register or SRAM clock pin over the limit
-# at SS stops it. The tree stage holds the tree to the limit.
+# The ECO adds no clock buffer and moves no clock pin, so a register or SRAM
+# clock pin over the limit at SS stops it. The tree stage holds the tree to the
+# limit.
 set slow_clock_pins [slow_clock_pins $clock_slew_limit]
 if {[llength $slow_clock_pins]} {
     foreach pin [lrange $slow_clock_pins 0 9] {
@@ -114,8 +115,30 @@ puts [format "eco: Vt recovery, %d of %d SLVT cells to LVT, leakage at SS %.3f t
 set setup_worst $setup_after
 set hold_worst $hold_after
 
+# Clock gates with a far buffer
+# The tree stage's leaf split can leave a gate driving a second buffer far away.
+# In run 25 the sample input gate, an ICGx1, drove one 50 um off, and its port
+# registers were clocked 48.9 ps after the mean of the port registers at SS,
+# over the 40.7 ps that sign-off allows. A gate whose gated net reaches more than
+# 20 um is sized to ICGx2, which took those registers 39 ps earlier.
+set far_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        if {abs($sink_x - $x) + abs($sink_y - $y) > 20 * [$block getDbUnitsPerMicron]} {
+            lappend far_gates [$inst getName]
+            break
+        }
+    }
+}
+
 # With nothing to mend, the routed database goes on as it is.
-if {$setup_worst >= $setup_margin && $hold_worst >= $hold_aim && $slew_violations == 0} {
+if {$setup_worst >= $setup_margin && $hold_worst >= $hold_aim && $slew_violations == 0 && ![llength $far_gates]} {
     puts "eco: no violation, the routed database is final with its Vt swaps; 0 nets routed again"
     check_spares eco
     write_db $flow_build/final.odb
@@ -142,6 +165,13 @@ foreach net [$block getNets] {
 # Edits
 remove_fillers
 global_route -start_incremental
+
+foreach name $far_gates {
+    set gate [get_cells -quiet $name]
+    if {[llength $gate] != 1} { error "eco: clock gate $name not found in the timer" }
+    replace_cell $gate ICGx2_ASAP7_75t_L
+    puts "eco: clock gate $name sized to ICGx2, its gated net reaches over 20 um"
+}
 
 # Long SRAM write data nets reached 0.37 ns of slew at SS once extracted, over
 # the 0.32 ns limit, so slew is repaired with a margin first.
