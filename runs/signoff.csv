@@ -2,18 +2,18 @@ name,figure,value
 valleybrook,bench_beam_rate_msps,983.04
 valleybrook,bench_cascade_latency_cycles,4
 valleybrook,bench_loop_latency_cycles,30
-valleybrook,cell_area_um2,8790.46
+valleybrook,cell_area_um2,8873.2
 valleybrook,core_area_um2,25660.8
 valleybrook,die_area_um2,25866.1
 valleybrook,excepted_endpoints,0
 valleybrook,exceptions,4
-valleybrook,hold_slack_ns,0.002996
+valleybrook,hold_slack_ns,0.003069
 valleybrook,period_ns,0.8138
-valleybrook,power_mw,60.8329
-valleybrook,setup_slack_ns,0.02047
-valleybrook,synth_cells,57875
-valleybrook,timed_endpoints,34682
-valleybrook,wire_length_um,313719
+valleybrook,power_mw,60.9545
+valleybrook,setup_slack_ns,0.020167
+valleybrook,synth_cells,57534
+valleybrook,timed_endpoints,34686
+valleybrook,wire_length_um,312973
 valleybrook_eco,bench_beam_rate_msps,983.04
 valleybrook_eco,bench_cascade_latency_cycles,4
 valleybrook_eco,bench_loop_latency_cycles,30
