@@ -172,8 +172,8 @@ at a lag above 0.
        floorplan stage's bound of 46% within one point.
      - high
      - A ring of 26 entries, the fewest that keep a sum for lag 31, read through a
-       pointer that counts back the sums written since. The netlist fills 46.6% of the
-       core (run 24).
+       pointer that counts back the sums written since. The netlist fills 46.5% of the
+       core (run 25).
      - the floorplan stage on the synthesized netlist, and ``make check-floorplan``
    * - L6
      - ``CASCADE_LAG`` goes from 20 to 2 with the AW/W handshake two cycles before the

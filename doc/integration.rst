@@ -8,7 +8,7 @@ delivers the beams of all 64 antennas. These notes cover what the chain's owner 
 to place, clock, power and bring up the slices. Behaviour is in the specification and
 the ports and registers in the interface specification.
 
-These notes describe release 1.4, laid out by the full flow from ``rtl/``. Every figure
+These notes describe release 1.5, laid out by the full flow from ``rtl/``. Every figure
 names the run that made it.
 
 Views
@@ -84,7 +84,7 @@ and in the flat row at FF ``axil_clk`` 60 ps late at slice 3 and 60 ps early at 
 each of which must fail on its own fault.
 ``make own-checks`` runs all four.
 
-On the views of run 24 (release 1.4) both checks pass. The reserved track check over the row reads
+On the views of run 25 (release 1.5) both checks pass. The reserved track check over the row reads
 7,920 M7 obstructions (990 a slice) and finds none within 48 nm of any of the 8,370
 reserved tracks of the row.
 
@@ -99,7 +99,7 @@ from that first track, then falls on a reserved track of each slice, and the blo
 draws nothing within 48 nm of it. A slice moved by a single placement site (0.054 um)
 puts 990 obstruction stripes on the top's reserved tracks.
 
-The slices cannot abut. In the LEF of runs 16, 17 and 24, ``cas_out_*`` lie between y = 65.4 and
+The slices cannot abut. In the LEF of runs 16, 17, 24 and 25, ``cas_out_*`` lie between y = 65.4 and
 70.7 um on the east edge and ``cas_in_*`` between 63.3 and 71.6 um on the west edge,
 so the cascade pins do not line up across a boundary. The sample stream pins
 (``s_axis_*``) are on the west edge as well, between y = 63.7 and 72.1 um among the
@@ -119,7 +119,7 @@ other, either way. Within one slice, ``axil_clk`` may reach its pin up to 15 ps 
 or after ``clk`` (Clocks, below).
 
 ``make top-check`` first times the hops from the Liberty views, with the clock at
-every slice's ``clk`` pin at the same time. The figures of run 24 are the same on all
+every slice's ``clk`` pin at the same time. The figures of run 25 are the same on all
 seven hops:
 
 .. list-table::
@@ -129,11 +129,11 @@ seven hops:
      - Setup slack
      - Hold slack
    * - SS
-     - +428.3 ps
-     - +181.2 ps
+     - +443.9 ps
+     - +177.5 ps
    * - FF
-     - +602.0 ps
-     - +88.2 ps
+     - +613.8 ps
+     - +84.2 ps
 
 It then times the whole row flat in sta (``scripts/top_flat.tcl``), one session a
 corner, from eight copies of the final netlist, each with the block's SPEF of that
@@ -147,7 +147,7 @@ source latency can move one slice against its neighbours while the hops are stil
 timed as synchronous paths. The row is timed once with the clocks aligned and once
 with every odd slice 50 ps late. In the skewed case the hop into a late slice loses 50
 ps of hold and the hop out of it 50 ps of setup, so both signs of the budget are
-timed. The worst slacks, from the views of run 24 (release 1.4), are below.
+timed. The worst slacks, from the views of run 25 (release 1.5), are below.
 
 .. list-table::
    :header-rows: 1
@@ -160,41 +160,41 @@ timed. The worst slacks, from the views of run 24 (release 1.4), are below.
      - Hold across a hop
    * - SS
      - aligned
-     - +20.5 ps
-     - +15.7 ps
-     - +390.4 ps
-     - +129.5 ps
+     - +20.2 ps
+     - +10.4 ps
+     - +407.6 ps
+     - +127.4 ps
    * - SS
      - 50 ps skew
-     - +20.5 ps
-     - +15.7 ps
-     - +340.4 ps
-     - +79.5 ps
+     - +20.2 ps
+     - +10.4 ps
+     - +357.6 ps
+     - +77.4 ps
    * - FF
      - aligned
-     - +328.0 ps
-     - +3.0 ps
-     - +580.6 ps
-     - +57.8 ps
+     - +330.5 ps
+     - +3.1 ps
+     - +593.9 ps
+     - +55.3 ps
    * - FF
      - 50 ps skew
-     - +328.0 ps
-     - +3.0 ps
-     - +530.6 ps
-     - +7.8 ps
+     - +330.5 ps
+     - +3.1 ps
+     - +543.9 ps
+     - +5.3 ps
 
-Plan with the flat figures. At FF the flat hop holds 30.4 ps less than the views give
+Plan with the flat figures. At FF the flat hop holds 28.9 ps less than the views give
 (29.7 ps with the views of run 20). In the flat path of run 16 the launching slice's
 tree reached the ``cas_out`` register at 157.3 ps, derated early, and the capturing
 slice's tree reached the ``cas_in`` register at 189.6 ps, derated late, and two
 slices' trees share no path that would take the difference back. With the full 50 ps
-of skew a hop keeps 7.8 ps of hold at FF (6.0 ps in release 1.3). A neighbour clocked 200 ps late fails its
-hop by 142.2 ps at FF, as ``make top-check-bad`` shows.
+of skew a hop keeps 5.3 ps of hold at FF (7.8 ps in release 1.4). A neighbour clocked 200 ps late fails its
+hop by 144.7 ps at FF, as ``make top-check-bad`` shows.
 
 A slice alone, timed with the same constraints, gives the same hold as inside the row,
-which is also the hold of the block's sign-off of run 24 (+15.7 ps at SS and +3.0 ps
+which is also the hold of the block's sign-off of run 25 (+10.4 ps at SS and +3.1 ps
 at FF). Flat minus alone is therefore 0.0 ps at SS and FF, as it was on the views of
-runs 16, 17 and 20, and none of the 136,656 endpoints compared loses hold in the row. The block's
+runs 16, 17, 20 and 24, and none of the 136,672 endpoints compared loses hold in the row. The block's
 flow aims at 2 ps of hold at FF for that reason, where it kept 5 ps for the top before. Each slice's clock enters as in the block's own
 timing, and the only nets that change are those of the cascade, whose endpoints are
 the hops themselves.
@@ -203,11 +203,11 @@ Only ``clk``, ``axil_clk``, ``scan_en`` and ``test_mode`` are ports of the row. 
 other slice pins stay open, so the row does not time paths from the sample stream,
 strobe, AXI4-Lite, reset and scan inputs, into the cascade input of slice 0, or to
 the outputs other than the cascade between neighbours. The block's sign-off times
-them against its port budgets. At each corner the row has 137,041 endpoints timed, 815
-without an arrival (the registers behind open inputs) and 4,384 without a check
-(outputs of the tree's dummy loads and output buffers that drive open outputs; run 24
-did not split the count). A row session takes about 3 min 30 s and 6.0 GB with four
-threads, and a slice alone about 25 s and 0.9 GB (run 24).
+them against its port budgets. At each corner the row has 137,057 endpoints timed, 815
+without an arrival (the registers behind open inputs) and 4,688 without a check
+(outputs of the tree's dummy loads and output buffers that drive open outputs; run 25
+did not split the count). A row session takes about 3 min 25 s and 5.9 GB with four
+threads, and a slice alone about 23 s and 0.9 GB (run 25).
 
 Clocks
 ------
@@ -222,12 +222,12 @@ path between the two clocks with that much more uncertainty. We expect ``axil_cl
 come from a divider at the top, whose clock-to-output changes from SS to FF. A top that
 matches it with buffer delay on the ``clk`` branch tracks that change within a few ps,
 and the rest of the 15 ps is the two branches' own skew. With the budget in the constraints the
-worst crossing of a slice keeps +31.6 ps of hold at SS and +4.8 ps at FF (``axil_clk``
-to ``clk``, the flat row's slice alone, run 24).
+worst crossing of a slice keeps +24.1 ps of hold at SS and +7.4 ps at FF (``clk`` to
+``axil_clk`` at both, the flat row's slice alone, run 25).
 
 The insertion delay inside the slice, from its clock pin to its registers and SRAMs on
 the rising edge, is given by the Liberty views (``min_clock_tree_path`` and
-``max_clock_tree_path``, run 24):
+``max_clock_tree_path``, run 25):
 
 .. list-table::
    :header-rows: 1
@@ -238,15 +238,15 @@ the rising edge, is given by the Liberty views (``min_clock_tree_path`` and
      - FF min
      - FF max
    * - ``clk``
-     - 198.6 ps
-     - 297.3 ps
-     - 125.0 ps
-     - 184.8 ps
+     - 194.4 ps
+     - 275.8 ps
+     - 120.2 ps
+     - 171.2 ps
    * - ``axil_clk``
-     - 272.2 ps
-     - 306.5 ps
-     - 156.9 ps
-     - 173.5 ps
+     - 256.0 ps
+     - 291.0 ps
+     - 148.1 ps
+     - 164.6 ps
 
 The other arcs of the views already contain this delay, so the top balances its tree
 to the slices' clock pins. Every slice should see ``clk`` at the same time, and the top's
@@ -258,7 +258,7 @@ these values for a macro unless it is given ``-no_insertion_delay``.
 Note that OpenSTA, with ideal clocks at the top, takes the slice's max clock tree path
 off the launching slice and the min path off the capturing one. On the cascade this
 read both setup and hold 58 ps better at SS than the arcs give with the views of run
-08, whose two paths lay 58.3 ps apart; in run 24 they lie 98.7 ps apart, since the
+08, whose two paths lay 58.3 ps apart; in run 25 they lie 81.4 ps apart, since the
 SRAMs are now clocked from higher up the tree. The top check propagates the clocks
 over clock nets without parasitics instead.
 
@@ -336,11 +336,11 @@ fed at every M9 strap along its full length, because ``[power]`` in
    :header-rows: 1
 
    * - Rail
-     - Block drop (run 24)
+     - Block drop (run 25)
      - Left to the top
    * - VDD
-     - 6.82 mV (1.08%)
-     - 5.78 mV (0.92%)
+     - 6.83 mV (1.08%)
+     - 5.77 mV (0.92%)
    * - VSS
      - 6.35 mV (1.01%)
      - 6.25 mV (0.99%)
@@ -349,7 +349,7 @@ The top's share includes the drop along the M9 straps themselves. The block figu
 holds every point of every strap at the supply, so a top that feeds each strap at a
 single point will use a good part of its share on the strap alone.
 
-The power of the slice at SS in the workload run is 60.8 mW (run 24). It includes
+The power of the slice at SS in the workload run is 61.0 mW (run 25). It includes
 38.8 mW for the six SRAMs, 20.8 mW from their Liberty view and the 3 mW each that the
 specification's limits add to every SRAM.
 
@@ -367,20 +367,20 @@ has only an inverted output, so a chain with an odd number of flops inverts its 
      - Clock
      - Flops each
      - Output
-   * - 5, 8, 9, 10, 12, 13, 14
+   * - 0, 1, 2, 3, 4, 5, 6, 8, 9, 10, 11, 13
      - ``clk``
-     - 534 to 546 (even)
+     - 532 to 544 (even)
      - not inverted
-   * - 0, 1, 2, 3, 4, 6, 7, 11
+   * - 7, 12, 14
      - ``clk``
-     - 539, 541, 533, 539, 545, 539, 543, 533
+     - 543, 533, 539
      - inverted
    * - 15
      - ``axil_clk``
      - 284
      - not inverted
 
-The lengths come from the trace of the routed netlist of run 24 (``make scan-sim``),
+The lengths come from the trace of the routed netlist of run 25 (``make scan-sim``),
 and include the 88 spare flops.
 The 8 flops of the two reset synchronizers are in no chain.
 
@@ -418,7 +418,7 @@ two-input mux, so an AO22x1 with a spare inverter on its select takes that place
      - 44
 
 Every cell is LVT (``_ASAP7_75t_L``). Together they take 98.5 um2, 1.1% of the
-placed cell area (run 24).
+placed cell area (run 25).
 
 The clusters stand on a grid of 7 columns by 5 rows over the core, 27.2 um by 27.0 um
 apart. A grid point that falls on an SRAM moves to the nearest free row site, or is
@@ -428,7 +428,7 @@ cells of each control unit (``u_axil_slave``, ``u_control_registers``,
 Clusters are then added, some in the channels in front of the SRAM pins, until no row
 site is farther than 20 um from a cluster. The distance is taken in a straight line from
 the centre of the site to the mean centre of the cluster's cells. The farthest site is
-19.50 um from its nearest cluster (run 24).
+19.51 um from its nearest cluster (run 25).
 
 A spare is named ``spare_CLUSTER_KIND``, for example ``spare_c32_nand2`` on the grid
 or ``spare_loop_filter_flop1`` at a unit. The spares are legalized right after global
@@ -455,7 +455,7 @@ Metal-only ECO
 
 The scripts of this section run at commit cb23255, where the Makefile includes
 ``eco/eco.mk`` and ``eco/cascade_sat/cascade_sat.mk`` and the base is release 1.3. They
-stay in ``eco/`` for the next change, and release 1.4, a full layout, uses none of them.
+stay in ``eco/`` for the next change, and release 1.5, a full layout, uses none of them.
 
 A late change to a signed-off slice is made in metal only, so that a top that has
 already placed the block keeps its cells, fill and masks up to M1. The change is a

@@ -3,7 +3,7 @@ Valleybrook-BF interface
 
 This is what the slice shows at its ports and registers. It is complete enough to
 verify from. The behaviour behind it (formats, the loops, the schedule) is in the
-specification, under the headings named here. It describes release 1.4.
+specification, under the headings named here. It describes release 1.5.
 
 Ports
 -----

@@ -11,7 +11,7 @@ The block is one flat level, ``valleybrook``, closed on ASAP7 at 1.2288 GHz
 (813.8 ps). The RTL is SystemVerilog. This document is the plan made exact. Where it
 gives a number or a rule, the RTL, the reference model and the testbench follow it.
 Ports and registers are listed in the interface specification. It describes release
-1.4, whose RTL and model are those in ``rtl/`` and ``model/``.
+1.5, whose RTL and model are those in ``rtl/`` and ``model/``.
 
 Sizing
 ------
@@ -825,7 +825,7 @@ each run. The floorplan stage checks the synthesized netlist against it and stop
 an error when the cells and SRAMs fill the core more than one point away from 46%. The
 outline must then be derived again as above.
 
-The synthesis of run 24 gives 57,881 cells, 8,290 flops and 11,877 um2 (7,749 of cells
+The synthesis of run 25 gives 57,540 cells, 8,291 flops and 11,841 um2 (7,713 of cells
 and 4,128 of SRAM at the SRAM's Liberty area), with the sum store of 26 entries of 46
 bits. As read into OpenROAD, with the SRAMs at their LEF area, the cells and SRAMs fill
-46.62% of the frozen core (11,962 um2), within the bound of the floorplan stage.
+46.48% of the frozen core (11,927 um2), within the bound of the floorplan stage.

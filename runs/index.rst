@@ -210,3 +210,11 @@ only. Area is the standard-cell area without taps and memories.
      - 0
      - 0 (router), 0 (sign-off DRC)
      - 8,790
+   * - :doc:`25_release_1_5`
+     - release 1.5, full layout from ``rtl/`` with the lag mend, resumed after a route stop on clock slew and a sign-off miss on port register skew; SIGNOFF PASS with ``--record``
+     - +20.2 (sign-off)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - 8,873

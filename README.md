@@ -14,87 +14,85 @@ The routed block, 190.08 x 136.08 um, with every cell coloured by the unit whose
 registers it feeds and the SRAMs outlined, pins in red. The alignment buffers
 stand at the west corners and the weight banks on the north and south edges. The
 derotator (yellow) and the angle detector (green) lie at the west centre, the
-NCOs and loop filters (orange, teal) in the north-east, the reduction tree with its
-ring of sums (dark red) at the centre, and the combiner lanes in the east half. Drawn
-by `scripts/layout_picture.py` (`make picture`) from run 24, with the spare cells in
-cyan.
+NCOs and loop filters (orange, teal) north of the centre, the reduction tree with its
+ring of sums (dark red) east of the centre, and the combiner lanes in the east half.
+Drawn by `scripts/layout_picture.py` (`make picture`) from run 25, with the spare cells
+in cyan.
 
 ## Status
 
-**Release 1.4, signed off.** Release 1.4 is laid out anew by the full flow from `rtl/`
-and carries three changes on release 1.3:
+**Release 1.5, signed off.** Release 1.5 is laid out anew by the full flow from `rtl/`
+and carries one change on release 1.4, a mend of the RTL with bench rounds that failed
+before it. At the strobe that enables the combiner the frame timer now takes
+`CASCADE_LAG` once, so a lag write whose AW/W handshake comes two cycles before that
+strobe no longer puts the first own beat on the old lag and the rest of the period on
+the new one (`test=lag_change`, rounds with the handshake at every offset from seven
+cycles before the strobe to three after it).
 
-* `STATUS[23:16]` (`CASCADE_SAT`): eight sticky W1C bits, one a beam, set when a valid
-  beat of the beam leaves on `cas_out` with its I or Q clamped to 26 bits. `IDENT`
-  still reads revision 0x01.
-* Two mends of the RTL, each with a bench run that failed before it. The AXI4-Lite
-  front end counts an access only at the edge where its valids and readies are high
-  together, so a write or read cut by `axil_rst_n` between its ready edge and the next
-  changes nothing (`test=axil_reset_cut`). Every own sum is formed on fixed slots of
-  the period counter and kept in a ring of 26 sums that the cascade reads at its lag,
-  so a `CASCADE_LAG` written just before the strobe that enables the combiner gives
-  every own beat the sum of its own aligned time (`test=lag_change`). A weight write
-  now reaches the beats that leave 16 + `CASCADE_LAG` cycles after its BVALID (16
-  before).
-* A clock pin skew budget: the top may deliver `clk` and `axil_clk` of one slice up to
-  15 ps apart either way at SS and FF. Both SDC files time the paths between the two
-  clocks with 15 ps more uncertainty, and the flat row of `make top-check` times each
-  slice's crossings with it.
-
-Run 24 built it from a clean checkout of commit 2efa9a4 with `build/` empty (`make
-signoff`, 8 flow threads, 2 h 40 min with the sign-off run). The sign-off gave SIGNOFF
-PASS with `--record` (28 checks passed), whose figures are in `runs/signoff.csv` as of
-commit c9c6585, and `signoff run signoff/valleybrook.toml --release` from that commit
-gave SIGNOFF PASS (29 checks passed). The record is `runs/24_release_1_4.rst`.
-`signoff/pending` is empty, and `signoff lock` passes with the locked testbench. The `valleybrook_eco` rows of
-`runs/signoff.csv` are those of the metal-only trial on release 1.3 (run 21).
+Run 25 built it from a clean checkout of commit 96ee3c6 with `build/` empty. It stopped
+twice in the flow and once at sign-off, and each fix was resumed in the same build from
+the stage that it changed (commits 521d4c0, c396964 and 1525935, which change the tree
+stage, a bad case of `make top-check-bad` and the ECO stage, beside the bench, model and
+documents). The sign-off run from 1525935 gave SIGNOFF PASS with `--record` (28 checks
+passed), whose figures are in `runs/signoff.csv` as of commit 28d3a7d, and `signoff run
+signoff/valleybrook.toml --release` from that commit gave SIGNOFF PASS (29 checks passed). The record is
+`runs/25_release_1_5.rst`. `signoff/pending` is empty, and `signoff lock` passes with
+the locked testbench. The `valleybrook_eco` rows of `runs/signoff.csv` are those of the
+metal-only trial on release 1.3 (run 21).
 
 Release 1.3.1 put the cascade saturation status into the 1.3 base in the metal layers
 alone and was not signed off (runs 22 and 23). Its scripts, the change in
 `eco/cascade_sat/` and the metal-only stage, stay in `eco/` and run at commit cb23255.
-Earlier releases stay buildable by commit: release 1.3 at 66a5044 (built from 816635a,
-record `runs/20_release_1_3.rst`), release 1.2 at b68af86 (built from 06bbc44, record
+Earlier releases stay buildable by commit: release 1.4 at c9c6585 (built from 2efa9a4,
+record `runs/24_release_1_4.rst`), release 1.3 at 66a5044 (built from 816635a, record
+`runs/20_release_1_3.rst`), release 1.2 at b68af86 (built from 06bbc44, record
 `runs/17_release_1_2.rst`), release 1.1 at 0378e27 (record `runs/16_release_1_1.rst`)
 and release 1.0 at d9c0b2d (record `runs/13_release.rst`), each with `git checkout
 COMMIT && make signoff`.
 
-What release 1.4 changed in the flow:
+What release 1.5 changed in the flow:
 
-* The tree stage splits the net above a slow leaf of four sinks or fewer, whose slew
-  comes from that net's load, and takes up to six split passes. Run 24 used six, for a
-  one-sink leaf of the lane word's gated tree.
-* The route stage keeps the 25 ps setup uncertainty on the SRAM clock pins beside their
-  wider hold figure.
-* The constraints carry the pin skew budget as inter-clock uncertainty (40 ps setup,
-  23 ps hold between `clk` and `axil_clk`), in both modes.
+* The tree stage moves a leaf buffer that stands more than 20 um from the centre of its
+  registers to that centre, with its net's dummy loads. In the first pass of run 25 the
+  tree builder had left a leaf of the NCO bank's snap gate 33 um from its registers,
+  and the routed leaf read 65.9 ps of clock slew at SS.
+* The ECO stage sizes a clock gate whose gated net reaches more than 20 um from ICGx1
+  to ICGx2. The leaf split had put a buffer of the sample input gate 30 um from the
+  gate, and its port registers were clocked 48.9 ps after the mean of the port
+  registers at SS, over the 40.7 ps limit.
+* `make top-check-bad` times its skewed `axil_clk` case at FF, where the crossings keep
+  the least hold.
 
-| Figure (sign-off unless noted) | Release 1.2 (run 17) | Release 1.3 (run 20) | Release 1.4 (run 24) |
+| Figure (sign-off unless noted) | Release 1.3 (run 20) | Release 1.4 (run 24) | Release 1.5 (run 25) |
 | --- | --- | --- | --- |
-| Setup slack, SS | +8.1 ps | +20.3 ps | +20.5 ps |
-| Hold slack, SS / TT / FF | +10.1 / +5.9 / +3.0 ps | +4.2 / +6.0 / +3.0 ps | +15.7 / +8.0 / +3.0 ps |
-| Crossings with the 15 ps pin skew, worst hold SS / FF (flat row, a slice alone) | not timed | not timed | +31.6 / +4.8 ps |
-| Register clock pin slew, TT | 31.9 ps | 37.7 ps | 45.5 ps |
-| SRAM clock pin slew, TT (census) | 66.3 ps | 25.7 ps | 25.5 ps |
-| Register clock skew | 49.7 ps | 53.1 ps | 42.0 ps |
-| Port register skew (limit 40.7 ps) | 18.9 ps | 28.9 ps | 18.8 ps |
-| Power, SS, workload run (1.3 was held to at most 59.8 mW) | 59.3 mW | 59.6 mW | 60.8 mW |
-| Hold delay cells and buffers in use (flow) | 1,026 | 871 | 929 |
-| Of them asked for by no check (census) | 489 | 322 | 257 |
-| Spare cells (scan flops), area | none | 731 (86), 96.2 um2 | 748 (88), 98.5 um2 |
-| Farthest row site from a spare cluster (target 20 um) | none | 19.36 um | 19.50 um |
-| SLVT share | 0.8% | 0.8% | 0.7% |
-| Placed cells; wire | 58,459; 299.5 mm | 59,070; 303.9 mm | 59,834; 313.7 mm |
+| Setup slack, SS | +20.3 ps | +20.5 ps | +20.2 ps |
+| Hold slack, SS / TT / FF | +4.2 / +6.0 / +3.0 ps | +15.7 / +8.0 / +3.0 ps | +10.4 / +6.9 / +3.1 ps |
+| Crossings with the 15 ps pin skew, worst hold SS / FF (flat row, a slice alone) | not timed | +31.6 / +4.8 ps | +24.1 / +7.4 ps |
+| Register clock pin slew, TT | 37.7 ps | 45.5 ps | 36.8 ps |
+| SRAM clock pin slew, TT (census) | 25.7 ps | 25.5 ps | 25.4 ps |
+| Register clock skew | 53.1 ps | 42.0 ps | 36.7 ps |
+| Port register skew (limit 40.7 ps) | 28.9 ps | 18.8 ps | 18.8 ps |
+| Power, SS, workload run (1.3 was held to at most 59.8 mW) | 59.6 mW | 60.8 mW | 61.0 mW |
+| Hold delay cells and buffers in use (flow) | 871 | 929 | 996 |
+| Of them asked for by no check (census) | 322 | 257 | 410 |
+| Spare cells (scan flops), area | 731 (86), 96.2 um2 | 748 (88), 98.5 um2 | 748 (88), 98.5 um2 |
+| Farthest row site from a spare cluster (target 20 um) | 19.36 um | 19.50 um | 19.51 um |
+| SLVT share | 0.8% | 0.7% | 0.8% |
+| Placed cells; wire | 59,070; 303.9 mm | 59,834; 313.7 mm | 59,763; 313.0 mm |
 
 Missed, kept as listed:
 
-* Power at SS in the workload run is 60.8 mW, 1.0 mW over the 59.8 mW that release 1.3
-  was held to. The ring of 26 sums and the rest of the reduction tree's 1,333 registers
-  take 0.74 mW of it; the rise against 1.3 was not broken down further (run 24 record).
+* Power at SS in the workload run is 61.0 mW, 1.2 mW over the 59.8 mW that release 1.3
+  was held to (60.8 mW in 1.4). The ring of 26 sums and the rest of the reduction
+  tree's registers took 0.74 mW of it in 1.4; the rise against 1.3 was not broken down
+  further (run 24 record).
 * At most 800 hold delay cells and buffers, and fewer than 200 asked for by no check
-  once extracted (targets of release 1.2): 929 and 257 in 1.4. Of the 929, 497 drive an
+  once extracted (targets of release 1.2): 996 and 410 in 1.5. Of the 996, 541 drive an
   inverter (most between a flop's inverted output and an inverter ahead of a D pin or
-  an SRAM write input) and 193 a scan input (hold census of run 24). Four different
-  repair settings in runs 16 and 17 gave 990 to 1,184.
+  an SRAM write input) and 185 a scan input. Of the 410, 259 stand ahead of an
+  inverter, 52 on scan inputs and 50 on SRAM inputs (hold census of run 25). The rise
+  from 257 in 1.4 was not traced. Four different repair settings in runs 16 and 17
+  gave 990 to 1,184.
 
 Open, and not part of the sign-off:
 
@@ -108,54 +106,63 @@ Open, and not part of the sign-off:
 * The flat row leaves the block's other ports open, and its hop wires are
   estimates, not routes.
 * The ECO stage's retry on a pin without an access point (DRT-1231) has not
-  occurred in runs 12 to 24, so it has not run on this design since it changed.
+  occurred in runs 12 to 25, so it has not run on this design since it changed.
 * The base flow's ECO stage takes the spacing rule off the clock nets before it
-  routes (265 nets in run 24). `scripts/check_clock_spacing.py`, run by hand on run
+  routes (265 nets in runs 24 and 25). `scripts/check_clock_spacing.py`, run by hand on run
   24's final database over the 40 ECO nets that the route change report names (of 117
   changed or added), found 86 shapes closer to a clock wire than the clock rule (36 nm
   on M2 and M3, 48 nm on M4 and M5), at 18 and 24 nm at the least, and failed on the 51
-  of them that lie away from a pin landing. Sign-off's DRC passes them.
+  of them that lie away from a pin landing. Sign-off's DRC passes them. It was not
+  run on run 25's database.
 * No bench run rewrites a weight while `CASCADE_LAG` is above 0, so the weight write
   bound of 16 + `CASCADE_LAG` cycles is not tested at its edge.
 * The bench runs the eight-antenna build alone. The build with `ANTENNAS` = 6 is not
-  simulated.
+  simulated, with the lag mend or without it.
+* The rounds of `test=lag_change` around the enabling strobe clear the combiner again
+  about 50 cycles before the next strobe, so a lag change at a strobe that finds the
+  combiner on is not run by them. With the combiner left on, the model switched lag one
+  beat earlier than the slice does, which the interface specification allows (a beam
+  left out or sent twice in that period), so the model is stricter than the
+  specification there.
+* The flow has no check of its own on port register skew. In run 25 the miss of the
+  first routed database came to light only at sign-off.
 
 The outline is the one the specification derives (die 190.080 x 136.080 um, core
 190.080 x 135.000 um), frozen at RTL freeze.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Clock `clk` | 813.8 ps (1.2288 GHz), SS, 5% OCV, 25 ps setup uncertainty; at least +16 ps kept for a metal-only change | setup slack +20.5 ps (SS, functional and shift) | sign-off, run 24 |
-| Clock `axil_clk` | 1,627.6 ps (clk/2) | met in both modes | sign-off, run 24 |
-| Clock pin skew | `clk` and `axil_clk` of a slice up to 15 ps apart either way, SS and FF | crossings timed with 40 ps setup and 23 ps hold uncertainty: worst hold +31.6 ps SS, +4.8 ps FF | sign-off and `make top-check`, run 24 |
-| Hold | met at SS, TT and FF, 8 ps uncertainty | SS +15.7 ps, TT +8.0 ps, FF +3.0 ps (the flow aims at +2 ps at FF) | sign-off, run 24 |
-| Slew | at most 0.32 ns | no pin over (worst 0.288 ns at FF) | sign-off `electrical`, run 24 |
-| Clock pin slew | at most 60 ps at TT, registers and SRAMs | registers 45.5 ps (sign-off `clocks`); SRAMs 25.5 ps (census) | run 24 |
-| Port budgets | sample stream 330 ps, cascade 370 ps, AXI4-Lite 810 ps | SDC checked, paths met | sign-off, run 24 |
-| Port registers | within 5% of the period (40.7 ps) of the mean arrival | 18.8 ps | sign-off `clocks`, run 24 |
+| Clock `clk` | 813.8 ps (1.2288 GHz), SS, 5% OCV, 25 ps setup uncertainty; at least +16 ps kept for a metal-only change | setup slack +20.2 ps (SS, functional and shift) | sign-off, run 25 |
+| Clock `axil_clk` | 1,627.6 ps (clk/2) | met in both modes | sign-off, run 25 |
+| Clock pin skew | `clk` and `axil_clk` of a slice up to 15 ps apart either way, SS and FF | crossings timed with 40 ps setup and 23 ps hold uncertainty: worst hold +24.1 ps SS, +7.4 ps FF | sign-off and `make top-check`, run 25 |
+| Hold | met at SS, TT and FF, 8 ps uncertainty | SS +10.4 ps, TT +6.9 ps, FF +3.1 ps (the flow aims at +2 ps at FF) | sign-off, run 25 |
+| Slew | at most 0.32 ns | no pin over (worst 0.290 ns at SS) | sign-off `electrical`, run 25 |
+| Clock pin slew | at most 60 ps at TT, registers and SRAMs | registers 36.8 ps (sign-off `clocks`); SRAMs 25.4 ps (census) | run 25 |
+| Port budgets | sample stream 330 ps, cascade 370 ps, AXI4-Lite 810 ps | SDC checked, paths met | sign-off, run 25 |
+| Port registers | within 5% of the period (40.7 ps) of the mean arrival | 18.8 ps | sign-off `clocks`, run 25 |
 | Loop update | at most 30 cycles | 30 cycles | bench `test=workload` |
 | Cascade in to out | at most 4 cycles | 4 cycles | bench `test=workload` |
 | Beam rate | 8 beams at 122.88 MS/s (983.04 MS/s) | 983.04 MS/s | bench `test=workload` |
-| Cells | about 52,000 | 57,875 synthesized, 59,834 placed with scan, tree, buffers and 748 spares | sign-off `size` and `check_vt_mix`, run 24 |
-| Outline | 1.4 to 1 at 46% starting utilization | 1.397, 46.62% | `check_floorplan`, run 24 |
-| Pin edges | stream and cascade in west, cascade out east, AXI4-Lite north | passed | `check_floorplan`, run 24 |
-| Signal layers | M1 to M7, M8 and M9 for supplies | passed | sign-off `routing`, run 24 |
-| Reserved M7 tracks | no shape within 48 nm of every third track | passed, 990 tracks | `check_m7_tracks`, run 24 |
-| SLVT share | at most 25% of cells | 0.7% | `check_vt_mix`, run 24 |
-| Static IR drop | within 2% per rail, SRAMs at 3 mW | 1.08% VDD, 1.01% VSS, at 60.8 mW | sign-off `ir`, run 24 |
-| DRC and LVS | no class of error beyond a stock block's | passed, no router or deck marker | sign-off, run 24 |
-| Coverage | 90% of lines and branches | 99.8% lines, 98.8% branches | sign-off `coverage`, run 24 |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off `mutants`, run 24 |
-| Scan | full scan, chains of at most 600 | 16 chains (533 to 546 flops, and 284 on `axil_clk`, spare flops included), shift simulated | `make scan-sim`, run 24 |
-| Reset | no control output unknown after reset | passed on the routed netlist | `make xprop`, run 24 |
-| Eight slices in a row | reserved tracks clear, cascade met at SS and FF | passed; from the views hold +181.2 ps SS, +88.2 ps FF | `make top-check`, run 24 |
-| Row timed flat | setup and hold met at SS and FF on every path, 50 ps neighbour skew, 15 ps pin skew inside each slice | worst setup +20.5 ps SS, worst hold +3.0 ps FF (inside a slice), hop hold +7.8 ps FF with the neighbour skew | `make top-check`, run 24 |
+| Cells | about 52,000 | 57,534 synthesized, 59,763 placed with scan, tree, buffers and 748 spares | sign-off `size` and `check_vt_mix`, run 25 |
+| Outline | 1.4 to 1 at 46% starting utilization | 1.397, 46.48% | `check_floorplan`, run 25 |
+| Pin edges | stream and cascade in west, cascade out east, AXI4-Lite north | passed | `check_floorplan`, run 25 |
+| Signal layers | M1 to M7, M8 and M9 for supplies | passed | sign-off `routing`, run 25 |
+| Reserved M7 tracks | no shape within 48 nm of every third track | passed, 990 tracks | `check_m7_tracks`, run 25 |
+| SLVT share | at most 25% of cells | 0.8% | `check_vt_mix`, run 25 |
+| Static IR drop | within 2% per rail, SRAMs at 3 mW | 1.08% VDD, 1.01% VSS, at 61.0 mW | sign-off `ir`, run 25 |
+| DRC and LVS | no class of error beyond a stock block's | passed, no router or deck marker | sign-off, run 25 |
+| Coverage | 90% of lines and branches | 99.8% lines, 98.8% branches | sign-off `coverage`, run 25 |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off `mutants`, run 25 |
+| Scan | full scan, chains of at most 600 | 16 chains (532 to 544 flops, and 284 on `axil_clk`, spare flops included), shift simulated | `make scan-sim`, run 25 |
+| Reset | no control output unknown after reset | passed on the routed netlist | `make xprop`, run 25 |
+| Eight slices in a row | reserved tracks clear, cascade met at SS and FF | passed; from the views hold +177.5 ps SS, +84.2 ps FF | `make top-check`, run 25 |
+| Row timed flat | setup and hold met at SS and FF on every path, 50 ps neighbour skew, 15 ps pin skew inside each slice | worst setup +20.2 ps SS, worst hold +3.1 ps FF (inside a slice), hop hold +5.3 ps FF with the neighbour skew | `make top-check`, run 25 |
 
 Slack, drop and power come from the sign-off command on the routed, extracted
 database. Figures through the SRAMs rest on their typical-only timing view and
-are estimates. Every figure in the two tables for release 1.4 comes from run 24 (the
-clean build of commit 2efa9a4), and the bench rows from the sign-off command in that
-run.
+are estimates. Every figure in the two tables for release 1.5 comes from run 25 (the
+build of commit 96ee3c6 resumed at 1525935), and the bench rows from the sign-off
+command in that run.
 
 ## Running it
 
@@ -168,7 +175,7 @@ runs, coverage and mutants, synthesizes and places the block, holds the
 placed database to its constraints with `signoff run --early`, runs the floorplan
 and scan check (and its planted faults), the four-state reset simulation (and its
 planted fault), and the project's own checks on their bad inputs. Through `.ci/run` on
-a clean clone, with 12 threads and an empty `HOME`, it took 19 minutes at commit 8524ab6.
+a clean clone, with 12 threads and an empty `HOME`, it took 21 minutes at commit c396964.
 
 Other targets:
 
