@@ -18,8 +18,8 @@ The mend adds a register and changes the lagged schedule's logic, so the block i
 out again by the full flow rather than changed in the metal layers on the 1.4 base.
 
 Run 25 is a clean clone of 96ee3c6 with ``build/`` an empty link under /var/cache. It
-stopped twice on the way and was resumed in the same build after each fix, from the
-stage that the fix changed:
+stopped three times, twice in the flow's own checks and once at sign-off, and was
+resumed in the same build after each fix, from the stage that the fix changed:
 
 .. code-block:: text
 
@@ -31,8 +31,8 @@ stage that the fix changed:
    make views own-checks THREADS=8 FLOW_THREADS=8           # 1525935, beside the sign-off
 
 Synthesis, floorplan and placement ran once, from 96ee3c6. Every later commit changes
-only the files of the stage it resumes from, the bench, the model and the documents, so
-a clean build of the final commit makes the same database. No clean build of the
+only the stage it resumes from, a check target, the bench, the model or the documents,
+so a clean build of the final commit makes the same database. No clean build of the
 final commit was timed. The last sign-off run took 21 min 45 s with the own checks
 running beside it, and gave SIGNOFF PASS (28 checks passed). Its ``runs/signoff.csv``
 was committed as 28d3a7d, and ``signoff run signoff/valleybrook.toml --release`` ran from
@@ -59,8 +59,8 @@ Stops and fixes
   aim where it had found 26, and the routed tree read 44.7 ps at SS and 36.9 ps at TT.
 
 * Flat row bad case. ``make top-check-bad`` plants ``axil_clk`` 60 ps late at slice 3
-  and 60 ps early at slice 5, and timed it at SS. On run 25's views the crossing from
-  ``axil_clk`` to ``clk`` keeps +62.1 ps of hold at SS, so slice 5 still passed
+  and 60 ps early at slice 5, and timed it at SS. On the views of the second pass the crossing from
+  ``axil_clk`` to ``clk`` kept +62.1 ps of hold at SS, so slice 5 still passed
   (+2.1 ps) and the target stopped with "slice_5 not caught". The case is now timed at
   FF, where the crossings keep +7.4 and +7.7 ps, and it fails in both slices (-52.6 and
   -52.3 ps) and nowhere else (c396964).
@@ -75,8 +75,9 @@ Stops and fixes
   The leaf split of the tree stage had cloned the first buffer of the sample input
   gate and placed the clone 30 um west, beside the port registers at the west pins, so
   the gate (an ICGx1) drove a net reaching 50 um and took 78 ps from its clock to its
-  output. The same split was made in the first pass, whose tree already put those
-  registers 80.6 ps after the mean of all registers at SS. The ECO stage now sizes a
+  output. The tree of the first pass already put those registers 80.6 ps after the
+  mean of all registers at SS, so the miss does not come from the leaf buffer move.
+  Whether that pass made the same split was not read. The ECO stage now sizes a
   gate whose gated net reaches more than 20 um to ICGx2 (1525935). Timed on the failed
   database, ICGx2 took the sample registers 39 ps earlier and left setup at +20.2 ps.
   No other gate of run 25, and none of run 24, reaches over 10 um. The flow has no
