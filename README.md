@@ -129,9 +129,9 @@ Open, and not part of the sign-off:
 * The bench built with Verilator over the cell models of
   `scripts/xprop_cell_models.py`, as `make cascade-sat-bench-bad` builds it, failed
   `test=lag_change` on the mended RTL where sign-off's own build of the bench passes.
-  With sign-off's model of ICGx1 in place of that file's the run passed, so the clock
-  gate model of that file does not behave as a gate under Verilator. The four-state
-  and scan simulations run it under Icarus. It was not investigated further.
+  With sign-off's model of ICGx1 in place of that file's the run passed, so the
+  difference lies in that file's ICGx1 model under Verilator. The four-state and scan
+  simulations run the file under Icarus. It was not investigated further.
 
 The outline is the one the specification derives (die 190.080 x 136.080 um, core
 190.080 x 135.000 um), frozen at RTL freeze.
